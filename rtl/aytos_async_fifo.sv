@@ -37,7 +37,7 @@ module aytos_async_fifo #(
     reg  [ADDR_BITS:0]          rd_gray_q;
     wire [ADDR_BITS:0]          rd_gray_w;
     wire [ADDR_BITS:0]          wr_gray_r;
-    wire [ADDR_BITS:0]          rd_bin_w;
+    reg  [ADDR_BITS:0]          rd_bin_w_q;
     wire [ADDR_BITS:0]          wr_bin_next;
     wire [ADDR_BITS:0]          rd_bin_next;
     wire                        write;
@@ -55,8 +55,18 @@ module aytos_async_fifo #(
         .q     (rd_gray_w)
     );
 
-    assign rd_bin_w    = gray_to_bin(rd_gray_w);
-    assign wr_used     = wr_bin_q - rd_bin_w;
+    // The decoded read pointer is registered to keep the Gray decode out of
+    // the used count. The count then sees reads one cycle late, which only
+    // overstates it, so full and the ready threshold stay safe.
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            rd_bin_w_q <= '0;
+        end else begin
+            rd_bin_w_q <= gray_to_bin(rd_gray_w);
+        end
+    end
+
+    assign wr_used     = wr_bin_q - rd_bin_w_q;
     assign wr_full     = wr_used[ADDR_BITS];
     assign write       = wr_en & ~wr_full;
     assign wr_bin_next = wr_bin_q + 1'b1;

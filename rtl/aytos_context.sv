@@ -165,9 +165,21 @@ module aytos_context (
     reg  [15:0]      cmd_rdata_q;
 
     wire ready = ~clear_active_q & ~bist_active_q & ~bist_running;
+    reg  ready_q;
 
-    assign core_ready  = ready;
-    assign core_accept = ready;
+    // The level crosses into the port and ring domains, so it leaves from a
+    // register: a gate output of three registers could glitch into a
+    // synchronizer.
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            ready_q <= 1'b0;
+        end else begin
+            ready_q <= ready;
+        end
+    end
+
+    assign core_ready  = ready_q;
+    assign core_accept = ready_q;
 
     // =========================================================================
     // Setup clear
