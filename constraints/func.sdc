@@ -12,13 +12,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # BIST-enable register and its copies in the SRAM wrappers
-set bist_enables [get_cells {u_core.u_mbist.bist_en_q$* u_core.u_*.bist_en_q$* u_core.u_*.bist_en_?_q$*}]
+# The filter keeps out tie cells, which the layout names after their loads
+set bist_enables [get_cells -filter "ref_name =~ sg13g2_*df*" {u_core.u_mbist.bist_en_q$* u_core.u_*.bist_en_q$* u_core.u_*.bist_en_?_q$*}]
 set_case_analysis 0 [get_pins -of_objects $bist_enables -filter "direction == output"]
 
 # The frame buffer's port B runs on rx_clk: the core-clock branch of its
 # clock multiplexer is off.
-set_case_analysis 1 [get_pins -of_objects [get_cells {u_core.u_fbuf*.g_b_mux.u_clock_mux.a_on_q$*}] -filter "direction == output"]
-set_case_analysis 0 [get_pins -of_objects [get_cells {u_core.u_fbuf*.g_b_mux.u_clock_mux.b_on_q$*}] -filter "direction == output"]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_core.u_fbuf*.g_b_mux.u_clock_mux.a_on_q$*}] -filter "direction == output"]
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_core.u_fbuf*.g_b_mux.u_clock_mux.b_on_q$*}] -filter "direction == output"]
 # The timer passes a clock through a gate whose enable is constant, so the
 # idle branch is cut here as well.
 set_disable_timing -from CLK -to GCLK [get_cells {u_core.u_fbuf*.g_b_mux.u_clock_mux.u_gate_b.u_icg}]

@@ -15,7 +15,16 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -pad_left 1 -pad_right 1
+
+# -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+# Synthesis leaves one tie cell for every constant pin, among them the reset
+# pins of some 7,400 flops without a reset. Each placed group of up to eight
+# loads gets its own tie cell, within the kit's fanout limit.
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 
 # -----------------------------------------------------------------------------
 # Electrical repair
