@@ -37,6 +37,8 @@ set behind 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} continue
+    # Spare flops hold a tied clock and serve no function until an ECO
+    if {[string match spare_* [$inst getName]]} continue
     incr flops
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [gated [$clock getNet] 0]} {
