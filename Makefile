@@ -18,7 +18,7 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all synth floorplan scan pdn place cts grt picture clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route views picture clean FORCE
 
 all: place
 
@@ -57,13 +57,13 @@ $(BUILD)/pdn/aytos.odb: $(BUILD)/scan/aytos.odb $(BUILD)/stamps/pdn
 	openroad -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
 
 $(BUILD)/stamps/place: FORCE
-	@$(STAMP) $@ $(BUILD)/pdn/aytos.odb flow/common.tcl flow/place.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/pdn/aytos.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/*.sdc
 
 $(BUILD)/place/aytos.odb: $(BUILD)/pdn/aytos.odb $(BUILD)/stamps/place
 	openroad -exit flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
 
 $(BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ $(BUILD)/place/aytos.odb flow/common.tcl flow/cts.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/place/aytos.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl constraints/*.sdc
 
 $(BUILD)/cts/aytos.odb: $(BUILD)/place/aytos.odb $(BUILD)/stamps/cts
 	openroad -exit flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
@@ -75,12 +75,33 @@ $(BUILD)/grt/aytos.odb: $(BUILD)/cts/aytos.odb $(BUILD)/stamps/grt
 	mkdir -p $(BUILD)/grt
 	openroad -exit flow/grt.tcl > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; false)
 
+$(BUILD)/stamps/route: FORCE
+	@$(STAMP) $@ $(BUILD)/grt/aytos.odb flow/common.tcl flow/route.tcl constraints/*.sdc
+
+$(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
+	mkdir -p $(BUILD)/route
+	openroad -exit flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
+
 floorplan: $(BUILD)/floorplan/aytos.odb
 scan:      $(BUILD)/scan/aytos.odb
 pdn:       $(BUILD)/pdn/aytos.odb
 place:     $(BUILD)/place/aytos.odb
 cts:       $(BUILD)/cts/aytos.odb
 grt:       $(BUILD)/grt/aytos.odb
+route:     $(BUILD)/route/aytos.odb
+
+# -----------------------------------------------------------------------------
+# Hand-off views: netlist, SDC, abstract LEF, and Liberty and SPEF per corner
+# -----------------------------------------------------------------------------
+VIEW_CORNERS = slow typ fast
+
+$(BUILD)/views/aytos.lef: $(BUILD)/route/aytos.odb flow/views.tcl
+	mkdir -p $(BUILD)/views
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner openroad -exit flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
+	done
+
+views: $(BUILD)/views/aytos.lef $(BUILD)/gds/aytos.gds
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -126,4 +147,29 @@ bench:
 
 ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gating early
 
+# -----------------------------------------------------------------------------
+# Sign-off: the whole command on the final layout, then the project's checks
+# -----------------------------------------------------------------------------
+SIGNOFF_OUT    = build/signoff/aytos
+PROJECT_CHECKS = check-floorplan check-floorplan-fault check-final-clock-gating \
+                 check-utilization check-utilization-fault check-spares check-spares-fault \
+                 check-tm2 check-tm2-fault check-current check-current-fault \
+                 check-scan-shift check-scan-shift-fault check-idle-power check-idle-power-fault \
+                 check-xreset check-xreset-fault
+
+.PHONY: signoff check-final-clock-gating
+
+check-final-clock-gating: $(BUILD)/route/aytos.odb
+	CHECK_DB=$< openroad -exit scripts/check_clock_gating.tcl
+
+# Every check runs, and the target fails if any one of them does
+signoff: views
+	status=0; \
+	signoff run signoff/aytos.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check IR_DIR=$(SIGNOFF_OUT)/ir || { echo "MISS $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 include model/model.mk
+include scripts/checks.mk

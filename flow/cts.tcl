@@ -7,7 +7,7 @@ source flow/common.tcl
 read_physical_views
 read_timing_views {slow fast}
 read_db $build_dir/place/aytos.odb
-read_sdc constraints/func.sdc
+read_sdc constraints/layout.sdc
 set_estimates
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -28,7 +28,7 @@ clock_tree_synthesis \
 # The constraints are read again once the tree exists, and the clocks they
 # create are then propagated.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
 
 source flow/clock_balance.tcl

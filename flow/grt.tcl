@@ -1,5 +1,5 @@
 # =============================================================================
-# grt.tcl : global routing on Metal2 to Metal5
+# grt.tcl : global routing, antenna diodes, decap and fillers
 # =============================================================================
 
 source flow/common.tcl
@@ -7,9 +7,10 @@ source flow/common.tcl
 read_physical_views
 read_timing_views slow
 read_db $build_dir/cts/aytos.odb
-read_sdc constraints/func.sdc
+read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
 set_estimates
+file mkdir $build_dir/grt
 
 # -----------------------------------------------------------------------------
 # Layers and capacity
@@ -37,5 +38,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+
+# -----------------------------------------------------------------------------
+# Decap and fillers
+# -----------------------------------------------------------------------------
+# Decap goes into every gap of four sites or more and plain fillers into the
+# rest. They come after the antenna diodes, which need free sites, and
+# before detailed routing, so that the router sees them.
+filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 
 save_stage grt

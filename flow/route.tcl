@@ -1,0 +1,49 @@
+# =============================================================================
+# route.tcl : detailed routing, checks and hand-off views
+# =============================================================================
+
+source flow/common.tcl
+
+read_physical_views
+read_timing_views slow
+read_db $build_dir/grt/aytos.odb
+read_sdc constraints/layout.sdc
+set_propagated_clock [all_clocks]
+set_estimates
+file mkdir $build_dir/route
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+# Guides come with the database; the layer range is set again here
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route \
+    -output_drc $build_dir/route/drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+check_placement -verbose
+check_antennas -report_file $build_dir/route/antenna.rpt
+
+report_design_area
+
+save_stage route
+write_def $build_dir/route/aytos.def
+write_verilog $build_dir/route/aytos.v
+write_verilog -include_pwr_gnd $build_dir/route/aytos_pg.v
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+# Extraction comes after the database is written, since it drops the
+# router's patches.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route/aytos.spef
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full
+report_check_types -max_slew -max_capacitance -max_fanout -violators
