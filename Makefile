@@ -173,3 +173,5 @@ signoff: views
 
 include model/model.mk
 include scripts/checks.mk
+include scripts/scan.mk
+include scripts/power.mk

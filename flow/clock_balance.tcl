@@ -4,8 +4,10 @@
 
 # The tree builder makes one subtree for each clock gate and for the free
 # registers, and leaves their latencies up to 1.4 ns apart. Each subtree
-# whose mean sink arrival is early is given a chain of buffers ahead of its
-# gate, up to the latest subtree of the same clock.
+# whose mean sink arrival is early is given a chain of buffers, up to the
+# latest subtree of the same clock. The chain goes behind the gate, where it
+# stops with its registers when the gate is off; ahead of a gate it drew
+# 2.6 mW of idle power.
 
 set balance_buffer    sg13g2_buf_2
 set balance_tolerance 0.08
@@ -153,13 +155,21 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set inst  [$head getInst]
         lassign [$inst getLocation] x y
         set dbu   [$block getDbUnitsPerMicron]
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         for {set n 0} {$n < $count} {incr n} {
-            set net [[$head getNet] getName]
-            insert_buffer -buffer_cell $balance_buffer -net $net \
-                -load_pins [list [iterm_name $head]] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clock_balance_$balance_count \
-                -net_name clock_balance_net_$balance_count
+            if {[clock_gate_cell [[$inst getMaster] getName]]} {
+                # Behind the gate: the new buffer takes every load of its output
+                insert_buffer -buffer_cell $balance_buffer -net [[[$inst findITerm GCLK] getNet] getName] \
+                    -location $location \
+                    -buffer_name clock_balance_$balance_count \
+                    -net_name clock_balance_net_$balance_count
+            } else {
+                insert_buffer -buffer_cell $balance_buffer -net [[$head getNet] getName] \
+                    -load_pins [list [iterm_name $head]] \
+                    -location $location \
+                    -buffer_name clock_balance_$balance_count \
+                    -net_name clock_balance_net_$balance_count
+            }
             incr balance_count
             incr inserted
         }

@@ -17,12 +17,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # -----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold
 # at most eight sinks. Buffers every 200 um on the trunks gave 0.6 ns less
-# insertion delay than every 100 um.
+# insertion delay than every 100 um. With sg13g2_buf_16 in the list the
+# builder used it for every buffer, which took half the idle power.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -distance_between_buffers 200
 
 # The constraints are read again once the tree exists, and the clocks they

@@ -7,7 +7,7 @@ source flow/common.tcl
 read_physical_views
 read_timing_views slow
 read_db $build_dir/pdn/aytos.odb
-read_sdc constraints/func.sdc
+read_sdc constraints/layout.sdc
 set_estimates
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -25,6 +25,12 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driv
 # loads gets its own tie cell, within the kit's fanout limit.
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+
+# -----------------------------------------------------------------------------
+# Spare groups and scan chains
+# -----------------------------------------------------------------------------
+source flow/spares.tcl
+source flow/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
 # Electrical repair

@@ -34,9 +34,17 @@ module aytos_ingress (
     // No reset here: a word sent just after port_rst_n rises must still reach
     // the open-frame flag once the synchronized port reset ends
     always @(posedge rx_clk) begin
-        rx_data_q  <= rx_data;
         rx_valid_q <= rx_valid;
-        rx_last_q  <= rx_last;
+    end
+
+    // Data is taken with a valid word only. A host may drive anything between
+    // words, and that would otherwise toggle every FIFO entry's inputs while
+    // the chip idles.
+    always @(posedge rx_clk) begin
+        if (rx_valid) begin
+            rx_data_q <= rx_data;
+            rx_last_q <= rx_last;
+        end
     end
 
     // =========================================================================
