@@ -143,7 +143,7 @@ early: $(BUILD)/place/aytos.odb
 	signoff run signoff/aytos.toml --early $< --out build/signoff/early
 
 bench:
-	signoff run signoff/aytos.toml --only lock,design,bench,mutants,faults -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/aytos.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/bench
 
 ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gating early
 

@@ -84,6 +84,7 @@
       "+test=lengths",
       "+test=errors",
       "+test=keyload",
+      "+test=commands",
       "+test=resets",
       "+test=backpressure",
       "+test=bist",

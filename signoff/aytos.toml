@@ -5,10 +5,17 @@
 include = "signoff/aytos.limits.toml"
 design  = "design.json"
 
+# The build and the layout stage that are judged: the routed chip for
+# sign-off, an earlier stage or another build for a trial of single checks
+# (signoff run ... -D stage=cts)
+[vars]
+build = "build/aytos"
+stage = "route"
+
 [files]
-synth = "build/aytos/synth/aytos.v"
-odb   = "build/aytos/route/aytos.odb"
-gds   = "build/aytos/gds/aytos.gds"
+synth = "$build/synth/aytos.v"
+odb   = "$build/$stage/aytos.odb"
+gds   = "$build/gds/aytos.gds"
 
 # ------------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells
@@ -62,15 +69,26 @@ name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
 # ------------------------------------------------------------------------------
+# Power: back-to-back 64-byte verify frames over all 256 channels
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "verify_start_ns"
+to_ns    = "verify_end_ns"
+
+# ------------------------------------------------------------------------------
 # Scan ports, against each chain's clock at its pin
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
 name     = ["scan_in*"]
+modes    = ["shift"]
 input_ns = [1.0, 10.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
+modes     = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff   = 8000
 
@@ -111,6 +129,98 @@ stage  = "layout"
 reason = "scan chains are stitched in the layout flow, and the inferred clock gates take test_mode on their test enable"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Gray pointers, a toggle and single-register levels, each through a two-flop
+# synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_context.key_load_aborted_q", "u_core.u_context.ready_q", "u_core.u_fbuf.free_gray_q",
+          "u_core.u_fbuf.u_desc_fifo.rd_gray_q", "u_core.u_fbuf.u_desc_fifo.wr_bin_q[2]",
+          "u_core.u_fbuf.u_desc_fifo.wr_gray_q", "u_core.u_ingress.u_fifo.rd_gray_q",
+          "u_core.u_ingress.u_fifo.wr_gray_q", "u_core.u_mbist.fail_q", "u_core.u_mbist.pass_q",
+          "u_core.u_mbist.running_q", "u_core.u_ring.request_q", "u_core.u_ring.u_core_side.acknowledge_q",
+          "u_core.u_ring.u_core_side.bist_done_q", "u_core.u_fbuf0.g_b_mux.u_clock_mux.a_on_q",
+          "u_core.u_fbuf1.g_b_mux.u_clock_mux.a_on_q"]
+reason = "Gray-coded FIFO pointers (the top bit of a descriptor pointer is shared with its binary count), the ring request and acknowledge toggles, the clock multiplexer's branch handshake and single-register status levels"
+
+# Reset pins, asserted asynchronously and released through two-stage synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_core.u_ring_rst_sync_c.stage1_q", "u_core.u_ring_rst_sync_c.stage2_q",
+          "u_core.u_ring_rst_sync_r.stage1_q", "u_core.u_ring_rst_sync_r.stage2_q"]
+modes  = ["func", "mbist"]
+reason = "ring reset pin into its synchronizers in the ring and core domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["port_rst_n"]
+to     = ["u_core.u_dp_rst_sync_c.stage1_q", "u_core.u_dp_rst_sync_c.stage2_q", "u_core.u_dp_rst_sync_p.stage1_q",
+          "u_core.u_dp_rst_sync_p.stage2_q", "u_core.u_port_rst_sync_p.stage1_q", "u_core.u_port_rst_sync_p.stage2_q"]
+modes  = ["func", "mbist"]
+reason = "port reset pin into the port and datapath reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "u_core.u_ring.ring_up_q"]
+modes  = ["func", "mbist"]
+reason = "core reset pin, and the ring's own reset state that joins it for the ring side, into their reset synchronizers"
+
+# In shift the reset pins are held inactive; the ring's reset register is shifted like any flop
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_ring.ring_up_q"]
+modes  = ["shift"]
+reason = "scan shift only; the register's reset path carries no functional reset while test_mode is 1"
+
+# Held data, qualified by a synchronized toggle or pointer from the same domain
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.u_core_side.result_rdata_q", "u_core.u_ring.u_core_side.result_refused_q"]
+reason = "ring read data and refusal, held by the core side until the ring sees the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.cmd_data_q", "u_core.u_ring.cmd_channel_q", "u_core.u_ring.cmd_op_q"]
+reason = "ring command word, held until the core sees the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ingress.u_fifo.storage", "u_core.u_fbuf.u_desc_fifo.storage"]
+reason = "asynchronous FIFO entries, read only once the synchronized write pointer covers them"
+
+# Paths between the frame buffer's port B and the BIST, which are never live together
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_mbist.sram_clk_en_q", "u_core.u_mbist.addr_q", "u_core.u_mbist.rd_all_q"]
+modes  = ["func", "shift"]
+reason = "BIST controls of port B, which hold still outside BIST; BIST starts only with the egress idle, and then runs port B on core_clk"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_fbuf0.b_rdata", "u_core.u_fbuf1.b_rdata"]
+to     = ["u_core.u_mbist.u_compare.all_mismatch_q"]
+modes  = ["func", "shift"]
+reason = "port B read data reaches the BIST compare, whose enable is low outside BIST"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_egress.rd_addr_q", "u_core.u_egress.meta_valid_q[0]", "u_core.u_fbuf0.b_rdata",
+          "u_core.u_fbuf1.b_rdata", "u_core.u_dp_rst_sync_p.stage2_q"]
+modes  = ["mbist"]
+reason = "egress reads of port B, idle while BIST runs port B on core_clk: BIST is refused unless no frame is in flight and rx_ready is low"
+
+# Scan shift: registers that case analysis holds in the functional modes
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_mbist.bist_en_q", "u_core.u_fbuf0.g_b_mux.u_clock_mux.b_on_q",
+          "u_core.u_fbuf1.g_b_mux.u_clock_mux.b_on_q"]
+modes  = ["shift"]
+reason = "BIST enable and clock-multiplexer branch state, constant by case analysis in func and mbist; in shift test_mode holds the multiplexer on rx_clk"
+
+# ------------------------------------------------------------------------------
 # Project faults
 # ------------------------------------------------------------------------------
 
@@ -119,3 +229,27 @@ reason = "scan chains are stitched in the layout flow, and the inferred clock ga
 [[fault]]
 patch = "tests/faults/stalled_s.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "aytos_mbist_compare"
+text   = ["(|lo_mismatch_q) || (|all_mismatch_q)"]
+reason = "the functional SRAM models keep every write, so no March C- read differs and the error flag needs a faulty memory"
+
+[[coverage.exclude]]
+module = "aytos_reset_sync"
+text   = ["test_mode ? arst_n : stage2_q"]
+reason = "test_mode is 0 in functional use, and at 1 the netlists' inferred clock gates open and registers lose their enables"
+
+[[coverage.exclude]]
+module = "aytos_crypt"
+text   = ["default: begin"]
+reason = "the issue state is reset to ISSUE_SCAN and loaded only with its three codes, so code 3 never occurs"
+
+[[coverage.exclude]]
+module = "aytos_parser"
+text   = ["default: begin"]
+reason = "the body state is reset to BODY_IDLE and loaded only with its five codes, so codes 5 to 7 never occur"

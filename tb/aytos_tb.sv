@@ -236,6 +236,7 @@ module aytos_tb;
       "workload":     time_limit_us = 5000.0;
       "lengths":      time_limit_us = 2000.0;
       "resets":       time_limit_us = 4000.0;
+      "commands":     time_limit_us = 6000.0;
       "bist":         time_limit_us = 2000.0;
       default:        time_limit_us = 1500.0;
     endcase
@@ -260,7 +261,8 @@ module aytos_tb;
     // Each run is its own process in its module, which keeps the generated
     // code of every process small.
     run_name = test;
-    if (!(test inside {"workload", "lengths", "backpressure", "errors", "keyload", "resets", "bist", "xcheck"})) begin
+    if (!(test inside {"workload", "lengths", "backpressure", "errors", "keyload", "commands", "resets", "bist",
+                       "xcheck"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end

@@ -1,5 +1,5 @@
 // ==============================================================================
-// aytos_tb_faults.sv : error, freshness and key load runs
+// aytos_tb_faults.sv : error, freshness, key load and ring command runs
 // ==============================================================================
 
 module aytos_tb_faults;
@@ -468,6 +468,156 @@ module aytos_tb_faults;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Ring commands in traffic
+  // ----------------------------------------------------------------------------
+
+  bit [31:0] burst_fv [3];
+
+  // Short frames of three channels, so that fetches, key reads, reservations
+  // and commits meet the commands of a fourth channel
+  task automatic short_burst(int count);
+    for (int i = 0; i < count; i++) begin
+      burst_fv[i % 3] += 32'd1;
+      send_case(60 + i % 3, random_range(0, 8), burst_fv[i % 3], "short frame beside a ring command",
+                STATUS_OK);
+    end
+  endtask
+
+  // The command's update edge falls `lead` ns after the burst is queued
+  task automatic command_in_burst(bit [3:0] op, int channel, block_t data, real lead, int count);
+    fork
+      ring.transfer(ring.command_word(op, channel, data));
+      begin
+        wait (ring.in_transfer);
+        #(144 * 40.0 - lead);
+        short_burst(count);
+      end
+    join
+    ring.wait_done();
+    if (ring.status[ring.REFUSED] || ring.status[23:20] != op)
+      fail($sformatf("ring command %0d for channel %0d in traffic: status %h", op, channel, ring.status[31:0]));
+  endtask
+
+  task automatic commands_in_traffic();
+    block_t    new_key;
+    bit [15:0] word;
+    int        channel;
+
+    ring.configure(60, VERIFY_GCM, random_block());
+    ring.configure(61, PROTECT_GCM, random_block());
+    ring.configure(62, VERIFY_GMAC, random_block());
+    ring.configure(63, VERIFY_GCM, random_block());
+
+    // A frame of the command channel with FV 1 after each round passes only
+    // under the new key, with next cleared and the new service
+    for (int round = 0; round < 32; round++) begin
+      new_key = random_block();
+      command_in_burst(ring.OP_KEY_WRITE, 63, new_key, 700.0 + 2.9 * round, 24);
+      model_key_load(63, new_key);
+
+      channel = 60 + round % 3;
+      command_in_burst(ring.OP_SETUP_READ, channel, '0, 500.0 + 5.3 * round, 8);
+      if (ring.status[15:0] != channel_setup[channel])
+        fail($sformatf("setup read of channel %0d in traffic gives %h, expected %h", channel, ring.status[15:0],
+                       channel_setup[channel]));
+
+      // the status keeps the last SETUP_READ's word through other commands
+      word = round % 2 ? VERIFY_GMAC : VERIFY_GCM;
+      command_in_burst(ring.OP_SETUP_WRITE, 63, {112'd0, word}, 600.0 + 3.1 * round, 8);
+      model_setup_write(63, word);
+      if (ring.status[15:0] != channel_setup[channel])
+        fail($sformatf("setup read data %h after a setup write, expected channel %0d's %h", ring.status[15:0],
+                       channel, channel_setup[channel]));
+
+      send_case(63, 20, 1, "after a key load and setup write in traffic", STATUS_OK);
+    end
+    host.drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Commands cut by a ring reset
+  // ----------------------------------------------------------------------------
+
+  // A setup write that waits for a frame of its channel is dropped by a ring
+  // reset, so the frame and those after it see the old word
+  task automatic setup_write_cut();
+    frame x;
+
+    ring.configure(30, VERIFY_GCM, random_block());
+    ring.configure(31, VERIFY_GCM, random_block());
+    stall_behind(31, 4, 32'd1200);
+    send_case(30, 64, 10, "in flight when a ring reset drops a setup write", STATUS_OK);
+    x = last_case;
+    wait_fetched(x);
+    ring.transfer(ring.command_word(ring.OP_SETUP_WRITE, 30, {112'd0, VERIFY_GCM & ~SETUP_ENABLE}));
+    ring.transfer(ring.command_word(ring.OP_NOP, 0, '0));
+    expect_ring("setup write behind a frame in flight", 1'b1, 1'b0);
+    aytos_tb.pulse_ring_reset();
+    ring.transfer(ring.command_word(ring.OP_NOP, 0, '0));
+    ring.wait_done();
+    if (ring.status[ring.KEY_ABORTED])
+      fail($sformatf("setup write cut by a ring reset reported as a key load, status %h", ring.status[31:0]));
+    host.stop_hold = 1'b0;
+    host.drain();
+    ring.check_setup(30);
+    send_case(30, 16, 11, "after a setup write dropped by a ring reset", STATUS_OK);
+    host.drain();
+  endtask
+
+  // Ring resets through a key load in an idle chip. A cut load leaves key
+  // valid 0 and is reported aborted, a finished one works. The one-cycle
+  // steps of the load fall about 80 to 100 ns and 200 to 230 ns after the
+  // update edge, so those spans are swept in steps under a core cycle.
+  task automatic key_load_cut();
+    real       cuts[$];
+    block_t    new_key;
+    bit [15:0] word;
+    int        aborted;
+    int        done;
+
+    cuts = {50.0};
+    for (real t = 70.0; t < 105.0; t += 2.5) cuts.push_back(t);
+    for (real t = 190.0; t < 235.0; t += 2.5) cuts.push_back(t);
+    cuts.push_back(300.0);
+
+    aborted = 0;
+    done    = 0;
+    ring.configure(63, VERIFY_GCM, random_block());
+    foreach (cuts[i]) begin
+      new_key = random_block();
+      ring.transfer(ring.command_word(ring.OP_KEY_WRITE, 63, new_key));
+      #(cuts[i] - 5.0);
+      aytos_tb.pulse_ring_reset();
+      ring.setup_read(63, word);
+      if (word[12]) begin
+        if (ring.status[ring.KEY_ABORTED])
+          fail($sformatf("key load done but reported aborted, ring reset %0.1f ns after the update", cuts[i]));
+        model_key_load(63, new_key);
+        send_case(63, 8, 1, $sformatf("key load finished %0.1f ns before a ring reset", cuts[i]), STATUS_OK);
+        done++;
+      end else begin
+        if (!ring.status[ring.KEY_ABORTED])
+          fail($sformatf("key load cut %0.1f ns after the update left key valid 0 without the abort bit",
+                         cuts[i]));
+        model_key_abort(63);
+        send_case(63, 8, 1, $sformatf("key load cut %0.1f ns after the update", cuts[i]), STATUS_NOKEY);
+        aborted++;
+      end
+      if ((word & ~SETUP_KEY_VALID) != VERIFY_GCM)
+        fail($sformatf("setup word %h after a ring reset cut a key load", word));
+      host.drain();
+    end
+    note($sformatf("key loads met by a ring reset: %0d aborted, %0d finished", aborted, done));
+    if (aborted == 0 || done == 0) fail("the ring resets did not reach both sides of the key load's end");
+  endtask
+
+  task automatic commands();
+    commands_in_traffic();
+    setup_write_cut();
+    key_load_cut();
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run processes
   // ----------------------------------------------------------------------------
 
@@ -483,6 +633,14 @@ module aytos_tb_faults;
     @(aytos_tb.run_start);
     if (aytos_tb.run_name == "keyload") begin
       keyload();
+      -> aytos_tb.run_done;
+    end
+  end
+
+  initial begin
+    @(aytos_tb.run_start);
+    if (aytos_tb.run_name == "commands") begin
+      commands();
       -> aytos_tb.run_done;
     end
   end

@@ -71,6 +71,11 @@ module aytos_tb_traffic;
     host.drain();
     spread_cycles = cycles_per_frame(spread, 16);
 
+    // power window over the steady part of the stream
+    $display("FIGURE verify_start_ns %0d", int'(spread[16].egress_time));
+    $display("FIGURE verify_end_ns %0d", int'(spread[255].egress_time));
+    if (spread[255].egress_time <= spread[16].egress_time) fail("verify window of the workload is empty");
+
     // back to back on one channel
     one = 77;
     for (int i = 0; i < 128; i++) begin
