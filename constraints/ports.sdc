@@ -40,23 +40,22 @@ set_output_delay -clock ring_clk -min 0.0  [get_ports ring_sdo]
 # -----------------------------------------------------------------------------
 # Scan ports, against each chain's clock at its pin
 # -----------------------------------------------------------------------------
-# Outside scan shift these pins carry no data. They keep the budget of their
-# chain's functional port (the ports of rx_clk and ring_clk, half a period on
-# core_clk) so that every path stays bounded; shift.sdc sets the tester's.
+# Outside scan shift these pins carry no data. Inputs keep the budget of
+# their chain's functional port (half a period on core_clk) so that every
+# path stays bounded; shift.sdc sets the tester's.
 set_input_delay  -clock core_clk -max 4.0 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay  -clock core_clk -min 1.0 [get_ports {scan_in[0] scan_in[1]}]
-set_output_delay -clock core_clk -max 4.0 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
 
 set_input_delay  -clock rx_clk -max 4.5 [get_ports {scan_in[2]}]
 set_input_delay  -clock rx_clk -min 1.0 [get_ports {scan_in[2]}]
-set_output_delay -clock rx_clk -max 4.0 [get_ports {scan_out[2]}]
-set_output_delay -clock rx_clk -min 0.0 [get_ports {scan_out[2]}]
 
 set_input_delay  -clock ring_clk -max 18.0 [get_ports {scan_in[3]}]
 set_input_delay  -clock ring_clk -min 1.0  [get_ports {scan_in[3]}]
-set_output_delay -clock ring_clk -max 20.0 [get_ports {scan_out[3]}]
-set_output_delay -clock ring_clk -min 0.0  [get_ports {scan_out[3]}]
+
+# A scan output follows the last flop of its chain, which in the functional
+# modes is ordinary state. Its 30 mA pad alone takes about 5 ns into 8 pF,
+# so no core-clock budget fits, and nothing reads the pin outside shift.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # -----------------------------------------------------------------------------
 # Resets

@@ -11,7 +11,8 @@ recomputed its budgets and reported only faults that they could show with a
 failing case. Rows R1 to R16 come from that review. Rows R17 to R20 come from
 a second review of the changed plan. Rows R21 and R22 are counterexamples
 found by the Murphi models of the ordering rules, and row R23 came from the
-reset runs of the testbench. The plan was fixed as each row states, and the
+reset runs of the testbench. Rows R24 to R29 came from the layout runs and
+the sign-off checks of the first full pass. The plan was fixed as each row states, and the
 Aytos-CSE specification and interface specification describe the fixed
 design.
 
@@ -270,7 +271,55 @@ that does not exist yet is marked (planned).
      - ``+test=resets`` (core reset sweep, also at the release of a held
        egress), where the host accepts a start up to 25 ns after the reset
        only when the frame then ends with the abort word
-
+   * - R24
+     - The ingress ready count decoded the synchronized Gray read pointer,
+       formed the used count and compared it in one ``rx_clk`` cycle. With
+       its long wires it missed by 1.31 ns on global-route parasitics.
+     - serious
+     - The decoded read pointer is registered. The count then sees reads one
+       cycle late, which only overstates it, so the host's allowance of 8
+       words is kept.
+     - run 05 (global route), ``+test=backpressure``
+   * - R25
+     - The ready level sent to the port and ring domains was a gate of three
+       core registers (setup clear, BIST request, BIST running), so two of
+       them changing together could glitch into a synchronizer.
+     - serious
+     - The level leaves the context unit from a register.
+     - signoff ``crossings`` (synchroniser scheme), ``+test=bist``,
+       ``+test=resets``
+   * - R26
+     - One tie cell drove the reset pins of 7,402 flops without a reset, a
+       single net across the core far over the fanout limit of 8.
+     - serious
+     - Tie cells are placed by their loads after global placement.
+     - signoff ``electrical``
+   * - R27
+     - The clock tree builder makes one subtree for each clock gate and left
+       their latencies up to 1.4 ns apart on ``core_clk``, which cost 0.6 ns
+       on AES paths between subtrees.
+     - serious
+     - Each early subtree gets a buffer chain behind its gate up to the
+       latest subtree of its clock (``flow/clock_balance.tcl``).
+     - run 05, signoff ``slack`` and ``clocks``
+   * - R28
+     - Idle standard-cell power was 35.5% of full load. Of 14.9 mW idle,
+       sg13g2_buf_16 clock buffers took 7.7 mW, balance chains ahead of clock
+       gates 2.6 mW, and FIFO entries whose inputs followed host data between
+       words 1.3 mW.
+     - serious
+     - The tree uses sg13g2_buf_4 and sg13g2_buf_8 below the root, balance
+       chains sit behind their gates, and the ingress takes data with a valid
+       word only.
+     - ``make check-idle-power``
+   * - R29
+     - The scan ports kept their 10 ns tester budgets in the functional
+       modes, against the 8.51 ns core clock, and the scan outputs' pads alone
+       take about 5 ns into 8 pF.
+     - minor
+     - Outside shift the scan inputs take their chain's functional budget and
+       the scan outputs, which carry no data there, are false paths.
+     - signoff ``sdc`` and ``slack`` in ``func``
 
 3 Checked and found sound
 =========================

@@ -23,6 +23,22 @@ detailed_route \
     -verbose 1
 
 # -----------------------------------------------------------------------------
+# Antennas left by the router
+# -----------------------------------------------------------------------------
+# Fillers and decap occupy every free site by now, so the remaining nets are
+# mended by layer jumpers, each round followed by an incremental route.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -jumper_only
+    detailed_route \
+        -output_drc $build_dir/route/drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 check_placement -verbose
