@@ -175,3 +175,4 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/power.mk
+include flow/gds.mk

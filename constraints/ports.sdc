@@ -53,8 +53,16 @@ set_input_delay  -clock ring_clk -max 18.0 [get_ports {scan_in[3]}]
 set_input_delay  -clock ring_clk -min 1.0  [get_ports {scan_in[3]}]
 
 # A scan output follows the last flop of its chain, which in the functional
-# modes is ordinary state. Its 30 mA pad alone takes about 5 ns into 8 pF,
-# so no core-clock budget fits, and nothing reads the pin outside shift.
+# modes is ordinary state. It keeps its chain's output budget so that every
+# output is bounded, but its 30 mA pad alone takes about 5 ns into 8 pF, so
+# no core-clock budget fits, and nothing reads the pin outside shift: the
+# paths to it are false in the functional modes.
+set_output_delay -clock core_clk -max 4.0  [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay -clock core_clk -min 0.0  [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay -clock rx_clk   -max 4.0  [get_ports {scan_out[2]}]
+set_output_delay -clock rx_clk   -min 0.0  [get_ports {scan_out[2]}]
+set_output_delay -clock ring_clk -max 20.0 [get_ports {scan_out[3]}]
+set_output_delay -clock ring_clk -min 0.0  [get_ports {scan_out[3]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # -----------------------------------------------------------------------------

@@ -348,7 +348,10 @@ The chip takes every word with ``rx_valid`` high at an ``rx_clk`` rising edge.
 the ingress FIFO's 32 entries are in use after the current write, and falls
 when only 11 are free. Those 11 take the word in the capture register, the two
 words that the host launches before it sees the change, and the 8 words that
-it may still send.
+it may still send. The used count sees the core's reads through the read
+pointer's two-stage synchronizer and one more register, three ``rx_clk``
+cycles late, so it can only overstate the use: ``rx_ready`` may rise later
+than the free space allows, never earlier.
 
 The host may send at most 8 words after the first ``tx_clk`` rising edge at
 which it samples ``rx_ready`` low, and then waits until it samples

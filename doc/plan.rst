@@ -643,10 +643,34 @@ tables and LEF abstracts, so the macros' share of them is an estimate.
 8.5 Spare cells and decap
 -------------------------
 
-Spare groups, each of gates and two scan flops, sit on a 200 um grid. On a
-square grid of pitch p, the farthest point lies p/2 from a group along each
-axis, so p along the routing axes. A 200 um pitch therefore keeps each cell
-within 200 um of a group, measured as routes run. Decap fills the whitespace.
+Spare groups, each of gates and two scan flops, keep every cell within
+200 um of a group, measured as routes run. On a square grid of pitch p, the
+farthest point lies p/2 from a group along each axis, so p along the routing
+axes. A 200 um pitch would leave no room for legalization or for groups that
+must step out of a macro's keep-out, so ``flow/spares.tcl`` divides the core
+into pitches under 180 um: 11 columns and 11 rows of about 165 um, 121 groups
+named ``spare_<column>_<row>_<n>``. A group that falls on a macro or its halo
+moves to the nearest free place. The spare flops are scan flops outside the
+chains, and their inputs are tied. ``scripts/check_spares.tcl`` measures the
+distance on the final layout. Decap and fill cells take the whitespace after
+antenna repair, before detailed routing.
+
+8.6 Clock trees
+---------------
+
+The tree builder runs once per clock with ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` in the tree, ``sg13g2_buf_16`` at the root, clusters of at
+most 8 sinks (the kit's fanout limit) and buffers every 200 um on the trunk.
+It builds one subtree behind each clock gate and one for the free registers,
+and leaves their mean arrivals up to 1.4 ns apart. ``flow/clock_balance.tcl``
+then adds chains of ``sg13g2_buf_2`` to each early subtree, behind its clock
+gate so that the chain stops with its registers, until every subtree of a
+clock lies within 80 ps of the latest. The SDC is sourced again after the
+tree so that the port budgets see the propagated clock, and timing is
+repaired at the slow and fast corners together. The forwarded ``tx_clk`` is
+judged one corner at a time by sign-off; the layout session leaves the egress
+outputs out of repair, because with both corners loaded the generated clock's
+latency mixes them.
 
 
 9 Sign-off

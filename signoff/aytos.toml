@@ -99,6 +99,19 @@ modes     = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff   = 8000
 
+# Outside shift the scan pins carry no data; they keep their chain's
+# functional budget (constraints/ports.sdc), the tightest being core_clk's.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func", "mbist"]
+input_ns = [1.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 4.0]
+load_ff   = 8000
+
 # ------------------------------------------------------------------------------
 # Functional ports during scan shift, on the shift clocks
 # ------------------------------------------------------------------------------

@@ -1,0 +1,23 @@
+# =============================================================================
+# gds.mk : merged chip GDS (kit cells, pad ring, bond pads, seal ring, fill)
+# =============================================================================
+# The kit's PCell library (seal ring, bond pad) loads only in KLayout's sg13g2
+# technology, which KLAYOUT_PATH points at. HOME is set to the build folder so
+# that KLayout keeps no state from the user's own settings.
+
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+.PHONY: gds
+
+$(BUILD)/stamps/gds: FORCE
+	@$(STAMP) $@ $(BUILD)/route/aytos.def flow/gds.py flow/fill.py
+
+$(BUILD)/gds/aytos.gds: $(BUILD)/route/aytos.odb $(BUILD)/stamps/gds
+	mkdir -p $(BUILD)/gds/home
+	HOME=$(abspath $(BUILD)/gds/home) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
+	    klayout -n sg13g2 -zz -r flow/gds.py \
+	    -rd def_file=$(BUILD)/route/aytos.def -rd gds_file=$(BUILD)/gds/aytos.gds \
+	    > $(BUILD)/gds/gds.log 2>&1 || (tail -20 $(BUILD)/gds/gds.log; rm -f $(BUILD)/gds/aytos.gds; false)
+	grep -q "wrote " $(BUILD)/gds/gds.log || (tail -20 $(BUILD)/gds/gds.log; rm -f $(BUILD)/gds/aytos.gds; false)
+
+gds: $(BUILD)/gds/aytos.gds
