@@ -95,6 +95,7 @@ def fill_chip(layout, top, die_box, step):
         layout.delete_cell(probe_cell.cell_index())
         for region in blocked:
             candidates = candidates.not_interacting(region)
+            candidates.merged_semantics = False
         return candidates
 
     # Area inside the seal ring
@@ -114,8 +115,12 @@ def fill_chip(layout, top, die_box, step):
     # -------------------------------------------------------------------------
     # Activ and GatPoly
     # -------------------------------------------------------------------------
-    # Only the space between kit cell outlines is filled.
-    outlines = shapes("prBoundary", depth=1)
+    # Only the space between kit cell outlines is filled. The outlines are the
+    # placed cells' boxes: the seal ring's own boundary layer spans the die.
+    outlines = pya.Region()
+    for instance in top.each_inst():
+        if not layout.cell(instance.cell_index).name.startswith("aytos_"):
+            outlines.insert(instance.bbox())
     allowed = inside - pads.sized(units(PAD_MARGIN + GUARD))
     near = allowed.sized(units(3.0))
     feol_layers = ["Activ", "GatPoly", "Cont", "pSD", "nSD_block", "SalBlock", "NWell", "nBuLay",
@@ -162,6 +167,8 @@ def fill_chip(layout, top, die_box, step):
             earlier = placed.sized(units(pitch - side - space - GUARD))
             earlier.merged_semantics = False
             found = positions(allowed, probe, pitch, pitch, blocked + [earlier])
+            # Probes overlap at this pitch: sized one by one, never merged
+            found.merged_semantics = False
             placed += found.sized(-units(space + GUARD))
         container.shapes(layout.layer(layer, 22)).insert(placed)
         step(f"{name} fill, {placed.count()} squares")
@@ -189,6 +196,7 @@ def fill_chip(layout, top, die_box, step):
             earlier = placed.sized(units(GUARD))
             earlier.merged_semantics = False
             found = positions(allowed, probe, pitch_x, pitch_y, blocked + [earlier])
+            found.merged_semantics = False
             placed += found.sized(-units(TOP_SPACE + GUARD))
         container.shapes(layout.layer(layer, 22)).insert(placed)
         step(f"{name} fill, {placed.count()} rectangles")

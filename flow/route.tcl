@@ -25,13 +25,18 @@ detailed_route \
 # -----------------------------------------------------------------------------
 # Antennas left by the router
 # -----------------------------------------------------------------------------
-# Fillers and decap occupy every free site by now, so the remaining nets are
-# mended by layer jumpers, each round followed by an incremental route.
+# Jumpers cannot be added once the nets are detail-routed, and the fillers
+# leave no free site, so each round takes the fillers out, puts diodes beside
+# the offending gates, fills again and routes incrementally.
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas]} {
         break
     }
-    repair_antennas sg13g2_antennanp -jumper_only
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
     detailed_route \
         -output_drc $build_dir/route/drc.rpt \
         -droute_end_iter 64 \
