@@ -18,7 +18,7 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all synth floorplan scan pdn place cts grt route views picture clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco views picture clean FORCE
 
 all: place
 
@@ -82,6 +82,29 @@ $(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
 	mkdir -p $(BUILD)/route
 	openroad -exit flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 
+# -----------------------------------------------------------------------------
+# Timing ECO on the routed chip, against sign-off's own parasitics
+# -----------------------------------------------------------------------------
+# Sign-off extracts the routed database; the ECO stage repairs what misses at
+# either corner with those parasitics and routes the patch. Its database is
+# the final layout (FINAL_STAGE).
+FINAL_STAGE  = eco
+ECO_SIGNOFF  = build/signoff/route_parasitics
+ECO_SPEF     = $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+$(ECO_SPEF): $(BUILD)/route/aytos.odb
+	signoff run signoff/aytos.toml --only parasitics -D stage=route -j $(THREADS) --out $(ECO_SIGNOFF) \
+	    > $(BUILD)/route_parasitics.log 2>&1 || (tail -20 $(BUILD)/route_parasitics.log; false)
+	test -s $@ && test -s $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(BUILD)/stamps/eco: FORCE
+	@$(STAMP) $@ $(BUILD)/route/aytos.def flow/common.tcl flow/eco.tcl constraints/*.sdc
+
+$(BUILD)/eco/aytos.odb: $(BUILD)/route/aytos.odb $(BUILD)/stamps/eco $(ECO_SPEF)
+	mkdir -p $(BUILD)/eco
+	ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics openroad -exit flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	    || (tail -20 $(BUILD)/eco.log; false)
+
 floorplan: $(BUILD)/floorplan/aytos.odb
 scan:      $(BUILD)/scan/aytos.odb
 pdn:       $(BUILD)/pdn/aytos.odb
@@ -89,16 +112,17 @@ place:     $(BUILD)/place/aytos.odb
 cts:       $(BUILD)/cts/aytos.odb
 grt:       $(BUILD)/grt/aytos.odb
 route:     $(BUILD)/route/aytos.odb
+eco:       $(BUILD)/eco/aytos.odb
 
 # -----------------------------------------------------------------------------
 # Hand-off views: netlist, SDC, abstract LEF, and Liberty and SPEF per corner
 # -----------------------------------------------------------------------------
 VIEW_CORNERS = slow typ fast
 
-$(BUILD)/views/aytos.lef: $(BUILD)/route/aytos.odb flow/views.tcl
+$(BUILD)/views/aytos.lef: $(BUILD)/$(FINAL_STAGE)/aytos.odb flow/views.tcl
 	mkdir -p $(BUILD)/views
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner openroad -exit flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
+	    VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$$corner openroad -exit flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
 	done
 
 views: $(BUILD)/views/aytos.lef $(BUILD)/gds/aytos.gds
@@ -159,7 +183,7 @@ PROJECT_CHECKS = check-floorplan check-floorplan-fault check-final-clock-gating 
 
 .PHONY: signoff check-final-clock-gating
 
-check-final-clock-gating: $(BUILD)/route/aytos.odb
+check-final-clock-gating: $(BUILD)/$(FINAL_STAGE)/aytos.odb
 	CHECK_DB=$< openroad -exit scripts/check_clock_gating.tcl
 
 # Every check runs, and the target fails if any one of them does

@@ -134,9 +134,17 @@ def fill_chip(layout, top, die_box, step):
         feol.shapes(layout.layer(*LAYERS["GatPoly_filler"])).insert(box(strip))
     probe = feol.bbox().enlarged(units(FEOL_SPACE + GUARD), units(FEOL_SPACE + GUARD))
     found = positions(allowed, probe, FEOL_PITCH, FEOL_PITCH, blocked)
+    # The shapes go straight into the top cell: tens of thousands of
+    # instances would take minutes to flatten.
+    activ_shapes = top.shapes(layout.layer(*LAYERS["Activ_filler"]))
+    gatpoly_shapes = top.shapes(layout.layer(*LAYERS["GatPoly_filler"]))
     for candidate in found.each():
-        top.insert(pya.CellInstArray(feol.cell_index(), pya.Trans(candidate.bbox().p1 - probe.p1)))
-    step(f"Activ and GatPoly fill, {found.count()} cells")
+        shift = pya.Trans(candidate.bbox().p1 - probe.p1)
+        activ_shapes.insert(box(FEOL_ACTIV).transformed(shift))
+        for strip in FEOL_GATPOLY:
+            gatpoly_shapes.insert(box(strip).transformed(shift))
+    layout.delete_cell(feol.cell_index())
+    step(f"Activ and GatPoly fill, {found.count()} squares")
     del blocked, outlines, near, found
 
     # -------------------------------------------------------------------------

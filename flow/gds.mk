@@ -10,13 +10,13 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 .PHONY: gds
 
 $(BUILD)/stamps/gds: FORCE
-	@$(STAMP) $@ $(BUILD)/route/aytos.def flow/gds.py flow/fill.py
+	@$(STAMP) $@ $(BUILD)/$(FINAL_STAGE)/aytos.def flow/gds.py flow/fill.py
 
-$(BUILD)/gds/aytos.gds: $(BUILD)/route/aytos.odb $(BUILD)/stamps/gds
+$(BUILD)/gds/aytos.gds: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/stamps/gds
 	mkdir -p $(BUILD)/gds/home
 	HOME=$(abspath $(BUILD)/gds/home) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
 	    klayout -n sg13g2 -zz -r flow/gds.py \
-	    -rd def_file=$(BUILD)/route/aytos.def -rd gds_file=$(BUILD)/gds/aytos.gds \
+	    -rd def_file=$(BUILD)/$(FINAL_STAGE)/aytos.def -rd gds_file=$(BUILD)/gds/aytos.gds \
 	    > $(BUILD)/gds/gds.log 2>&1 || (tail -20 $(BUILD)/gds/gds.log; rm -f $(BUILD)/gds/aytos.gds; false)
 	grep -q "wrote " $(BUILD)/gds/gds.log || (tail -20 $(BUILD)/gds/gds.log; rm -f $(BUILD)/gds/aytos.gds; false)
 

@@ -12,7 +12,7 @@ file mkdir $views
 
 read_physical_views
 read_timing_views $corner
-read_db $build_dir/route/aytos.odb
+read_db $build_dir/$::env(VIEW_STAGE)/aytos.odb
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 

@@ -2,7 +2,7 @@
 # checks.mk : physical checks of the final layout
 # =============================================================================
 
-FINAL_DB       ?= $(BUILD)/route/aytos.odb
+FINAL_DB       ?= $(BUILD)/$(FINAL_STAGE)/aytos.odb
 FINAL_GDS      ?= $(BUILD)/gds/aytos.gds
 IR_DIR         ?= build/signoff/aytos/ir
 KLAYOUT_PYTHON ?= python3

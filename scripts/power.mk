@@ -4,8 +4,8 @@
 
 POWER_BUILD   ?= build/power
 POWER_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-POWER_DB      ?= $(BUILD)/route/aytos.odb
-POWER_NETLIST ?= $(BUILD)/route/aytos.v
+POWER_DB      ?= $(BUILD)/$(FINAL_STAGE)/aytos.odb
+POWER_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/aytos.v
 POWER_SPEF    ?= build/signoff/aytos/parasitics/typ_1p20V_25C.spef
 POWER_LIMIT   ?= 15
 POWER_COVER   ?= 90

@@ -2,7 +2,7 @@
 # scan.mk : scan shift simulation of the final netlist
 # =============================================================================
 
-SCAN_NETLIST ?= $(BUILD)/route/aytos.v
+SCAN_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/aytos.v
 SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
 SCAN_WORK    ?= $(BUILD)/scan_shift
 SCAN_SHIFT   := python3 scripts/scan_shift.py

@@ -10,7 +10,7 @@ design  = "design.json"
 # (signoff run ... -D stage=cts)
 [vars]
 build = "build/aytos"
-stage = "route"
+stage = "eco"
 
 [files]
 synth = "$build/synth/aytos.v"
