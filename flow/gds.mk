@@ -7,7 +7,7 @@
 
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: gds
+.PHONY: gds gds-picture
 
 $(BUILD)/stamps/gds: FORCE
 	@$(STAMP) $@ $(BUILD)/$(FINAL_STAGE)/aytos.def flow/gds.py flow/fill.py
@@ -21,3 +21,11 @@ $(BUILD)/gds/aytos.gds: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/stamps/gds
 	grep -q "wrote " $(BUILD)/gds/gds.log || (tail -20 $(BUILD)/gds/gds.log; rm -f $(BUILD)/gds/aytos.gds; false)
 
 gds: $(BUILD)/gds/aytos.gds
+
+# Picture of the merged GDS, for the README and the run records
+$(BUILD)/gds/aytos.png: $(BUILD)/gds/aytos.gds flow/gds_picture.py
+	HOME=$(abspath $(BUILD)/gds/home) klayout -zz -r flow/gds_picture.py \
+	    -rd gds_file=$< -rd png_file=$@ -rd size=1200 > $(BUILD)/gds/picture.log 2>&1 \
+	    || (tail -20 $(BUILD)/gds/picture.log; false)
+
+gds-picture: $(BUILD)/gds/aytos.png

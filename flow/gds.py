@@ -211,17 +211,41 @@ step(f"flattened {len(added_cells)} added cells into {top_name}")
 kit_layout = pya.Layout()
 for path in gds_files:
     kit_layout.read(path)
+
+
+# Layers are matched by number and datatype alone: the DEF reader names its
+# layers, the kit's GDS does not.
+def layer_indexes(source):
+    indexes = {}
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        indexes.setdefault((info.layer, info.datatype), []).append(index)
+    return indexes
+
+
+def cell_region(cell, indexes):
+    region = pya.Region()
+    for index in indexes:
+        region.insert(cell.begin_shapes_rec(index))
+    return region
+
+
+ours_layers = layer_indexes(layout)
+kit_layers = layer_indexes(kit_layout)
 changed = []
+compared = 0
 for cell in layout.each_cell():
     original = kit_layout.cell(cell.name)
     if original is None:
         continue
-    for info in set(layout.layer_infos()) | set(kit_layout.layer_infos()):
-        ours = pya.Region(cell.begin_shapes_rec(layout.layer(info)))
-        theirs = pya.Region(original.begin_shapes_rec(kit_layout.layer(info)))
+    compared += 1
+    for key in set(ours_layers) | set(kit_layers):
+        ours = cell_region(cell, ours_layers.get(key, []))
+        theirs = cell_region(original, kit_layers.get(key, []))
         if ours.count() != theirs.count() or ours.area() != theirs.area():
-            changed.append(cell.name)
+            changed.append(f"{cell.name}({key[0]}/{key[1]})")
             break
+print(f"kit cells compared: {compared}")
 if changed:
     fail(f"cells differ from the kit: {' '.join(changed)}")
 step("kit cells checked")
