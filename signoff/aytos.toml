@@ -161,9 +161,8 @@ from   = ["u_core.u_context.key_load_aborted_q", "u_core.u_context.ready_q", "u_
           "u_core.u_fbuf.u_desc_fifo.wr_gray_q", "u_core.u_ingress.u_fifo.rd_gray_q",
           "u_core.u_ingress.u_fifo.wr_gray_q", "u_core.u_mbist.fail_q", "u_core.u_mbist.pass_q",
           "u_core.u_mbist.running_q", "u_core.u_ring.request_q", "u_core.u_ring.u_core_side.acknowledge_q",
-          "u_core.u_ring.u_core_side.bist_done_q", "u_core.u_fbuf0.g_b_mux.u_clock_mux.a_on_q",
-          "u_core.u_fbuf1.g_b_mux.u_clock_mux.a_on_q"]
-reason = "Gray-coded FIFO pointers (the top bit of a descriptor pointer is shared with its binary count), the ring request and acknowledge toggles, the clock multiplexer's branch handshake and single-register status levels"
+          "u_core.u_ring.u_core_side.bist_done_q"]
+reason = "Gray-coded FIFO pointers (the top bit of a descriptor pointer is shared with its binary count), the ring request and acknowledge toggles and single-register status levels"
 
 # Reset pins, asserted asynchronously and released through two-stage synchronizers
 [[crossing]]
@@ -187,13 +186,6 @@ scheme = "reset"
 from   = ["core_rst_n", "u_core.u_ring.ring_up_q"]
 modes  = ["func", "mbist"]
 reason = "core reset pin, and the ring's own reset state that joins it for the ring side, into their reset synchronizers"
-
-# In shift the reset pins are held inactive; the ring's reset register is shifted like any flop
-[[crossing]]
-scheme = "other"
-from   = ["u_core.u_ring.ring_up_q"]
-modes  = ["shift"]
-reason = "scan shift only; the register's reset path carries no functional reset while test_mode is 1"
 
 # Held data, qualified by a synchronized toggle or pointer from the same domain
 [[crossing]]
@@ -231,14 +223,6 @@ from   = ["u_core.u_egress.rd_addr_q", "u_core.u_egress.meta_valid_q[0]", "u_cor
           "u_core.u_fbuf1.b_rdata", "u_core.u_dp_rst_sync_p.stage2_q"]
 modes  = ["mbist"]
 reason = "egress reads of port B, idle while BIST runs port B on core_clk: BIST is refused unless no frame is in flight and rx_ready is low"
-
-# Scan shift: registers that case analysis holds in the functional modes
-[[crossing]]
-scheme = "static"
-from   = ["u_core.u_mbist.bist_en_q", "u_core.u_fbuf0.g_b_mux.u_clock_mux.b_on_q",
-          "u_core.u_fbuf1.g_b_mux.u_clock_mux.b_on_q"]
-modes  = ["shift"]
-reason = "BIST enable and clock-multiplexer branch state, constant by case analysis in func and mbist; in shift test_mode holds the multiplexer on rx_clk"
 
 # ------------------------------------------------------------------------------
 # Project faults
