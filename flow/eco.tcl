@@ -18,6 +18,10 @@ read_db $build_dir/route/aytos.odb
 set ::clock_tree_built 1
 read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
+# Every net keeps sign-off's extracted parasitics. Placement estimates cannot
+# be mixed in (EST-0104, inconsistent parasitics state), so a net that the
+# repair changes is timed without its new wire until sign-off extracts the
+# patched layout again.
 set_estimates
 read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
 read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
@@ -27,8 +31,11 @@ set block [ord::get_db_block]
 
 puts "eco: before repair"
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded
 
 # -----------------------------------------------------------------------------
 # Net and cell snapshot
@@ -71,10 +78,23 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 lassign [snapshot $block] nets_before places_before
 
-global_route -start_incremental
+# The global router must hold routes for every net before the resizer
+# changes a cell: its database callback marks the cell's nets dirty, and
+# crashes on a router that has none (signal 11 in addDirtyNet). The
+# parasitics stay sign-off's; these routes only serve the callback.
+global_route -congestion_iterations 30
+
+# Buffering is left out: it plans on global routes, and one of them (net
+# _10168_) reaches one of its three pins (RSZ-0074). Sizing, cloning and
+# buffer removal remain.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
+puts "eco: repaired, before routing"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
 
 # Wires of nets whose pins changed, and of nets on moved or new cells, go.
 lassign [snapshot $block] nets_after places_after
@@ -103,7 +123,12 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental
+
+# The resizer's incremental global routing stops on this database (RSZ-0074,
+# a net whose routes reach one of its three pins), so guides are made again
+# for every net. The router keeps the wires that are still there and routes
+# the nets whose wires were removed.
+global_route -congestion_iterations 30
 
 # -----------------------------------------------------------------------------
 # Routing and fillers
@@ -148,5 +173,6 @@ write_verilog -include_pwr_gnd $build_dir/eco/aytos_pg.v
 # are the repaired nets' estimates against the old extraction.
 puts "eco: after repair"
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
 report_tns -min
