@@ -18,7 +18,7 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco views picture clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco eco_hold views picture clean FORCE
 
 all: place
 
@@ -86,9 +86,9 @@ $(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
 # Timing ECO on the routed chip, against sign-off's own parasitics
 # -----------------------------------------------------------------------------
 # Sign-off extracts the routed database; the ECO stage repairs what misses at
-# either corner with those parasitics and routes the patch. Its database is
-# the final layout (FINAL_STAGE).
-FINAL_STAGE  = eco
+# either corner with those parasitics and routes the patch. The hold ECO
+# after it (below) gives the final layout (FINAL_STAGE).
+FINAL_STAGE  = eco_hold
 ECO_SIGNOFF  = build/signoff/route_parasitics
 ECO_SPEF     = $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
@@ -105,6 +105,31 @@ $(BUILD)/eco/aytos.odb: $(BUILD)/route/aytos.odb $(BUILD)/stamps/eco $(ECO_SPEF)
 	ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics openroad -exit flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 	    || (tail -20 $(BUILD)/eco.log; false)
 
+# Hold in the test modes and on the egress outputs, which the functional
+# layout constraints leave out, repaired against sign-off's parasitics of
+# the ECO database, one session a step (flow/eco_hold.tcl)
+HOLD_SIGNOFF = build/signoff/eco_parasitics
+HOLD_SPEF    = $(HOLD_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+HOLD_RUN     = ECO_SPEF_DIR=$(HOLD_SIGNOFF)/parasitics ECO_SNAPSHOT=$(BUILD)/eco_hold/before.txt
+
+$(HOLD_SPEF): $(BUILD)/eco/aytos.odb
+	signoff run signoff/aytos.toml --only parasitics -D stage=eco -j $(THREADS) --out $(HOLD_SIGNOFF) \
+	    > $(BUILD)/eco_parasitics.log 2>&1 || (tail -20 $(BUILD)/eco_parasitics.log; false)
+	test -s $@ && test -s $(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(BUILD)/stamps/eco_hold: FORCE
+	@$(STAMP) $@ $(BUILD)/eco/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_reroute.tcl constraints/*.sdc
+
+$(BUILD)/eco_hold/aytos.odb: $(BUILD)/eco/aytos.odb $(BUILD)/stamps/eco_hold $(HOLD_SPEF)
+	mkdir -p $(BUILD)/eco_hold
+	set -e; in=$(BUILD)/eco/aytos.odb; for step in mbist shift egress route; do \
+	    out=$(BUILD)/eco_hold/$$step.odb; \
+	    $(HOLD_RUN) ECO_HOLD_STEP=$$step ECO_HOLD_IN=$$in ECO_HOLD_OUT=$$out \
+	        openroad -exit flow/eco_hold.tcl > $(BUILD)/eco_hold/$$step.log 2>&1 \
+	        || (tail -20 $(BUILD)/eco_hold/$$step.log; false); \
+	    in=$$out; \
+	done; cp $(BUILD)/eco_hold/route.odb $@
+
 floorplan: $(BUILD)/floorplan/aytos.odb
 scan:      $(BUILD)/scan/aytos.odb
 pdn:       $(BUILD)/pdn/aytos.odb
@@ -113,6 +138,7 @@ cts:       $(BUILD)/cts/aytos.odb
 grt:       $(BUILD)/grt/aytos.odb
 route:     $(BUILD)/route/aytos.odb
 eco:       $(BUILD)/eco/aytos.odb
+eco_hold:  $(BUILD)/eco_hold/aytos.odb
 
 # -----------------------------------------------------------------------------
 # Hand-off views: netlist, SDC, abstract LEF, and Liberty and SPEF per corner
