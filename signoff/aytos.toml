@@ -10,7 +10,7 @@ design  = "design.json"
 # (signoff run ... -D stage=cts)
 [vars]
 build = "build/aytos"
-stage = "eco"
+stage = "eco_hold"
 
 [files]
 synth = "$build/synth/aytos.v"

@@ -27,6 +27,13 @@ is listed in `signoff/pending` with its figure and cause. The figures below
 come from that run, at commit 124e785, unless a row names another; its record
 is `runs/06_first_full_pass.rst` and its figures are in `runs/signoff.csv`.
 
+From this commit the final layout stage is the hold ECO
+(`flow/eco_hold.tcl`, `make eco_hold`), which `make signoff` builds and
+`signoff/aytos.toml` judges. A partial run on it (`signoff run --only
+parasitics,slack,clocks,electrical -D stage=eco_hold`, commit 1d6c55e)
+met setup and hold in every mode and corner, so the three `slack` rows of
+run 06 were taken off `signoff/pending`; its GDS and whole run are open.
+
 **RTL freeze.** The RTL is frozen as of commit 4e9493b (the last change to
 `rtl/`). From here on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
