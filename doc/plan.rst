@@ -672,6 +672,30 @@ judged one corner at a time by sign-off; the layout session leaves the egress
 outputs out of repair, because with both corners loaded the generated clock's
 latency mixes them.
 
+8.7 Timing ECO
+--------------
+
+The layout flow's own extraction does not predict sign-off's: on the routed
+chip of run 06 it read 1.86 ns of setup slack where sign-off's parasitics
+read -0.81 ns. Two ECO stages therefore work from sign-off's parasitics of
+the database before them, and route only what they change.
+
+* ``flow/eco.tcl`` repairs setup by sizing and hold by buffers, with the
+  layout constraints at the slow and fast corners. The resizer's buffering
+  is left out, because it plans on global routes, and one of them reached
+  only one of its net's three pins (RSZ-0074).
+* ``flow/eco_hold.tcl`` repairs what the functional constraints do not time:
+  hold with ``constraints/mbist.sdc`` and with ``constraints/shift.sdc``,
+  each in a session of its own at both corners, and hold on the egress
+  outputs, where a delay cell (``sg13g2_dlygate4sd3_1``, at most two) goes
+  ahead of each failing pad, timed with the fast corner alone as sign-off
+  times the forwarded ``tx_clk``. In run 06 a falling 30 mA pad reached its
+  pin 0.25 ns before the forwarded clock at the fast corner.
+
+Each stage takes the fillers out, legalizes, removes the wires of every net
+whose pins changed or whose cells moved, makes the guides again, routes
+incrementally, repairs antennas with diodes in place of fillers and fills
+again.
 
 9 Sign-off
 ==========
