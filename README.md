@@ -84,7 +84,8 @@ lock,design,bench,coverage,mutants,faults` (coverage must reach 90% of lines
 and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan and clock-gating checks (each with a planted fault that it must
-catch) and `signoff run --early` on the placed database.
+catch) and `signoff run --early` on the placed database. It took about 12
+minutes in a clean clone on this machine.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
