@@ -147,6 +147,17 @@ of standard-cell power (``ir``, fed at the grid's TopMetal2 pin shapes),
 (``routing``), 30,937 synthesized cells (``size``), 18 of 18 gate-level
 bench runs, memory BIST on all eight SRAMs among them (``gatesim``).
 
+The DRC summary (``drc``, main deck and extra rules; the SRAM, pad and
+I/O filler cells are the kit's black boxes)::
+
+    FAIL  drc          3 of 13 items passed, 3042 s
+      fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+      fail rule/M2Fil.h: 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler
+           coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+      fail rule/M3Fil.h: 6, rule/M4Fil.h: 4, rule/M5Fil.h: 2 (the same rule)
+      fail rule/Pad.fR_M3, _M4, _M5, _TM1: 76 each, rule/Pad.fR_TM2: 103
+           '6.9. Pad.fR : Min. recommended exit length is 7.0 um'
+
 No ``signoff/pending`` existed when the run started; each miss and its
 cause was listed there after it:
 
