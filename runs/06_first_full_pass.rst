@@ -221,7 +221,16 @@ What the next pass changes
 - ``flow/eco_hold.tcl`` repairs hold with the ``mbist`` and ``shift``
   constraints, each in a session of its own at both corners, and puts delay
   cells ahead of the egress pads, timed with the fast corner alone as
-  sign-off times the forwarded clock. It was run on this database and is
-  judged in the next run.
+  sign-off times the forwarded clock. Run on this database (commit
+  1d6c55e), it added 95 hold buffers in ``mbist``, 4 in ``shift`` and 27
+  delay cells on the 19 egress outputs (``build/aytos/eco_hold/*.log``); 847
+  nets touched and 553 wires routed again, with 0 router violations and 0 antenna nets at
+  the end. ``signoff run --only parasitics,slack,clocks,electrical -D
+  stage=eco_hold`` then met every slack item (worst setup +0.160 ns, worst
+  hold +0.057 ns); ``clocks`` and ``electrical`` fail as in the whole run.
+  Its merged GDS (1,679 s, 186.1 MB) then passed ``lvs`` 25 of 25 and
+  ``antenna``, and ``routing`` failed only on the listed pad pins
+  (``signoff run --only lvs,routing,antenna``, 3,844,600 um of wire). DRC,
+  power, IR and the other checks have not been run on it.
 - The clock leaf that drives the four slow clock pins, and root clock gates
   for idle power.

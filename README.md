@@ -32,7 +32,10 @@ From this commit the final layout stage is the hold ECO
 `signoff/aytos.toml` judges. A partial run on it (`signoff run --only
 parasitics,slack,clocks,electrical -D stage=eco_hold`, commit 1d6c55e)
 met setup and hold in every mode and corner, so the three `slack` rows of
-run 06 were taken off `signoff/pending`; its GDS and whole run are open.
+run 06 were taken off `signoff/pending`. Its merged GDS passed `lvs` (25 of
+25) and `antenna`, and `routing` failed only on the listed pad pins
+(`--only lvs,routing,antenna`); DRC and the rest of a whole run on it are
+open.
 
 **RTL freeze.** The RTL is frozen as of commit 4e9493b (the last change to
 `rtl/`). From here on an RTL change needs a reason from a report, a review
@@ -121,8 +124,9 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
 - **Hold ECO not yet judged whole.** `flow/eco_hold.tcl` (the final stage
   at this commit) closes every hold miss of run 06 in a partial run (`signoff
   run --only parasitics,slack,clocks,electrical -D stage=eco_hold`: setup
-  +0.160 ns, hold +0.057 ns in every mode and corner). Its GDS, DRC, LVS,
-  power, IR and the rest have not been run; the next whole run does that.
+  +0.160 ns, hold +0.057 ns in every mode and corner), and its GDS passed
+  `lvs` and `antenna`. DRC, power, IR and the rest have not been run on it;
+  the next whole run does that.
 - **Electrical.** The test-mode enable and scan enable reach 1,191 pins each
   with no buffer tree (19.07 ns of slew at the slow corner), because the
   resizer leaves nets that case analysis holds constant; 71 read-data pins
