@@ -92,8 +92,8 @@ minutes in a clean clone on this machine.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
-with antenna repair, the timing ECO against sign-off's own parasitics
-(`flow/eco.tcl`), the merged GDS (`flow/gds.py`, `flow/fill.py`) and the
+with antenna repair, the two timing ECO stages against sign-off's own
+parasitics (`flow/eco.tcl`, `flow/eco_hold.tcl`), the merged GDS (`flow/gds.py`, `flow/fill.py`) and the
 hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC). It then runs
 the whole `signoff run` into `build/signoff/aytos` and the project's own
 checks, each with the planted fault that it must catch, and fails if any of
