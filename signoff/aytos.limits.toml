@@ -115,3 +115,11 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 60
+
+# Die outline at 53% utilization, set at RTL freeze: standard cells and macros
+# of the first full pass (991,923 + 798,416 um2) over 0.53 give a 3.378 mm2
+# core, 1,838 um square; with the pad ring's margins of 760.8 um across and
+# 787.8 um up the die is 2,599 x 2,626 um
+[[goal]]
+figure = "die_area_um2"
+max    = 6830000
