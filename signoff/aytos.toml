@@ -2,7 +2,7 @@
 # aytos.toml : sign-off configuration for the Aytos-CSE chip
 # ==============================================================================
 
-include = "signoff/aytos.limits.toml"
+include = ["signoff/aytos.limits.toml", "signoff/aytos.sources.toml"]
 design  = "design.json"
 
 # The build and the layout stage that are judged: the routed chip for
@@ -77,12 +77,8 @@ workload = "test=workload"
 from_ns  = "verify_start_ns"
 to_ns    = "verify_end_ns"
 
-# The pad ring's own supplies are fed at the bond-pad pins of their four IOVDD
-# and four IOVSS pads (pad-pin centres, from the placed ring)
-sources.IOVDD = [["TopMetal2", 141.5, 361.0], ["TopMetal2", 2437.5, 361.0],
-                 ["TopMetal2", 389.0, 141.5], ["TopMetal2", 389.0, 2464.5]]
-sources.IOVSS = [["TopMetal2", 141.5, 2245.0], ["TopMetal2", 2437.5, 2245.0],
-                 ["TopMetal2", 2190.0, 141.5], ["TopMetal2", 2190.0, 2464.5]]
+# Every supply net is fed at its pads (power.sources in signoff/aytos.sources.toml,
+# written from the placed ring by scripts/pad_supplies.py)
 
 # ------------------------------------------------------------------------------
 # Scan ports, against each chain's clock at its pin
