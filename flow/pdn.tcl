@@ -58,3 +58,12 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage pdn
+
+# -----------------------------------------------------------------------------
+# Pad straps
+# -----------------------------------------------------------------------------
+# pdngen joins no core supply pad to the ring, and its north and south pad
+# straps stop 5 um short of the rings. The pads then feed the core only along
+# the pad ring's rails to the east and west straps, so the missing straps are
+# drawn into the saved stage.
+exec openroad -python -exit flow/pad_straps.py $build_dir/pdn/aytos.odb $build_dir/pdn/aytos.odb >@ stdout 2>@ stderr
