@@ -30,6 +30,10 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
+def overlap(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
 # -----------------------------------------------------------------------------
 # Supply wiring on the ring layers
 # -----------------------------------------------------------------------------
@@ -157,6 +161,7 @@ def main():
     # -------------------------------------------------------------------------
     sources = collections.defaultdict(list)
     loose = []
+    missing = []
     count = collections.Counter()
     print(f"{'pad':<16} {'net':<6} {'side':<6} {'layer':<10} {'pin box (um)':<34} {'wires':>5} {'joined':>7}")
     for inst, side, iterm, net, pin_shapes in supply_pads(block):
@@ -166,6 +171,10 @@ def main():
         count[name] += 1
         box = inst.getBBox()
         shapes, joined = wiring[name]
+        vias = collections.defaultdict(list)
+        for number, shape in enumerate(shapes):
+            if shape[3] is not None:
+                vias[shape[3]].append(number)
         pad_joined = False
         feeds = []
         for layer, rect in pin_shapes:
@@ -178,25 +187,37 @@ def main():
             text = "(" + ", ".join(f"{um(value, dbu):.2f}" for value in pin) + ")"
             print(f"{inst.getName():<16} {name:<6} {side:<6} {layer:<10} {text:<34} {len(hits):>5} "
                   f"{'yes' if reach else 'no':>7}")
+            # Feed points lie on wires: a via on the pin passes to the wire
+            # that it joins on the other layer
             for number in reach:
-                wire = shapes[number][1]
-                overlap = (max(pin[0], wire[0]), max(pin[1], wire[1]), min(pin[2], wire[2]), min(pin[3], wire[3]))
-                area = (overlap[2] - overlap[0]) * (overlap[3] - overlap[1])
-                feeds.append((area, RING_LAYERS.index(layer), layer,
-                              (overlap[0] + overlap[2]) / 2, (overlap[1] + overlap[3]) / 2))
+                wire_layer, wire, _, joint = shapes[number]
+                region = pin
+                if joint is not None:
+                    metal = [shapes[other] for other in vias[joint] if shapes[other][0] != wire_layer]
+                    wires = [shape for shape in shapes if shape[3] is None and metal
+                             and shape[0] == metal[0][0] and touches(shape[1], metal[0][1])]
+                    if not wires:
+                        continue
+                    region = overlap(pin, metal[0][1])
+                    wire_layer, wire = wires[0][0], wires[0][1]
+                area_box = overlap(region, wire)
+                area = (area_box[2] - area_box[0]) * (area_box[3] - area_box[1])
+                feeds.append((wire_layer == layer, area, wire_layer,
+                              (area_box[0] + area_box[2]) / 2, (area_box[1] + area_box[3]) / 2))
         ringed = any(shape[2] for shape in shapes)
         if not pad_joined and ringed:
             loose.append(inst.getName())
 
         # Supplies with no core ring keep the bond-edge pin
         if args.at == "core" and ringed:
-            if not feeds:
-                fail(f"{inst.getName()}: no joined wire on a core-side pin")
-            sources[name].append((inst.getName(),) + max(feeds)[2:])
+            if feeds:
+                sources[name].append((inst.getName(),) + max(feeds)[2:])
+            else:
+                missing.append(inst.getName())
             continue
         edge = [rect for layer, rect in pin_shapes if layer == SOURCE_LAYER and on_edge(rect, box, side)]
         if not edge:
-            fail(f"{inst.getName()}: no bond-edge pin on {SOURCE_LAYER}")
+            missing.append(inst.getName())
         for rect in edge:
             sources[name].append((inst.getName(), SOURCE_LAYER, (rect.xMin() + rect.xMax()) / 2,
                                   (rect.yMin() + rect.yMax()) / 2))
@@ -214,6 +235,8 @@ def main():
     # -------------------------------------------------------------------------
     # Feed points
     # -------------------------------------------------------------------------
+    if args.sources and missing:
+        fail(f"no feed point at the {args.at} side of {', '.join(missing)}")
     if args.sources:
         rule = {"bond": "at the middle of its bond-edge pin on TopMetal2",
                 "core": "where its core-side pin and the strap to the ring overlap most (supplies\n"
