@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--sources", help="TOML file for the IR check's feed points")
     parser.add_argument("--at", choices=("bond", "core"), default="core")
     parser.add_argument("--nets", default="VDD,VSS,IOVDD,IOVSS")
+    parser.add_argument("--check", action="store_true", help="fail unless every core supply pad is joined")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -235,6 +236,10 @@ def main():
     # -------------------------------------------------------------------------
     # Feed points
     # -------------------------------------------------------------------------
+    if args.check and loose:
+        fail(f"{len(loose)} supply pads not joined to the ring")
+    if args.check:
+        print("PAD SUPPLIES PASS")
     if args.sources and missing:
         fail(f"no feed point at the {args.at} side of {', '.join(missing)}")
     if args.sources:
