@@ -1,29 +1,52 @@
 # =============================================================================
-# views.tcl : hand-off views of the routed chip, one corner a session
+# views.tcl : hand-off views of the final layout, one session each
 # =============================================================================
 
 source flow/common.tcl
 
-# With several corners loaded, a timing view takes the slow corner's clock
-# latency into the fast one, so each corner is written in its own session.
-set corner $::env(VIEW_CORNER)
-set views  $build_dir/views
+set views $::env(VIEW_DIR)
 file mkdir $views
-
 read_physical_views
+
+# -----------------------------------------------------------------------------
+# SDC of one mode, as OpenSTA reads it on the final netlist
+# -----------------------------------------------------------------------------
+# The clocks are written propagated, since the layout holds the trees.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    read_timing_views typ
+    read_db $::env(VIEW_DB)
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/aytos_$mode.sdc
+    puts "wrote $views/aytos_$mode.sdc"
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Liberty of one corner, on sign-off's parasitics
+# -----------------------------------------------------------------------------
+# With several corners loaded, a timing view takes the slow corner's clock
+# latency into the fast one, so each corner is written in a session of its
+# own. The parasitics are sign-off's extraction of the same database, which
+# is what the chip is judged with.
+set corner $::env(VIEW_CORNER)
 read_timing_views $corner
-read_db $build_dir/$::env(VIEW_STAGE)/aytos.odb
+read_db $::env(VIEW_DB)
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name aytos_$corner -cell_name aytos $::env(VIEW_LIB)
+puts "wrote $::env(VIEW_LIB)"
 
-write_timing_model -library_name aytos_$corner -cell_name aytos $views/aytos_$corner.lib
-write_spef $views/aytos_$corner.spef
-
+# -----------------------------------------------------------------------------
+# Abstract and netlists, once
+# -----------------------------------------------------------------------------
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views/aytos.lef
     write_verilog $views/aytos.v
-    write_sdc -no_timestamp $views/aytos.sdc
+    write_verilog -include_pwr_gnd $views/aytos_pg.v
+    puts "wrote $views/aytos.lef $views/aytos.v $views/aytos_pg.v"
 }

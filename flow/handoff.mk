@@ -1,0 +1,153 @@
+# =============================================================================
+# handoff.mk : hand-off views of the final layout, read back and listed
+# =============================================================================
+# Parasitics are sign-off's extraction of the final stage, so the hand-off is
+# made after the sign-off run. A trial on a build that is not one's own keeps
+# every output apart with HANDOFF_DIR.
+
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_DB      ?= $(BUILD)/$(FINAL_STAGE)/aytos.odb
+HANDOFF_GDS     ?= $(BUILD)/gds/aytos.gds
+HANDOFF_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+HANDOFF_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES    = func shift mbist
+HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+HANDOFF_SCRIPT   = python3 scripts/handoff.py
+VIEW_RUN         = VIEW_DIR=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) openroad -exit flow/views.tcl
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/aytos.gds $(HANDOFF_DIR)/aytos.lef \
+                $(HANDOFF_DIR)/aytos.v $(HANDOFF_DIR)/aytos_pg.v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/aytos_$(corner).lib) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/aytos_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/aytos_$(mode).sdc) \
+                $(HANDOFF_DIR)/aytos_scan_chains.txt $(HANDOFF_DIR)/aytos_scan_vectors.txt
+
+.PHONY: handoff check-handoff-fault doc-tables check-scan-vectors check-scan-vectors-fault
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# -----------------------------------------------------------------------------
+# Liberty per corner; the typical session also writes the LEF and netlists
+# -----------------------------------------------------------------------------
+$(HANDOFF_DIR)/aytos_%.lib: $(HANDOFF_DB) $(HANDOFF_SIGNOFF)/parasitics/%.spef flow/views.tcl flow/common.tcl \
+                            constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc
+	mkdir -p $(HANDOFF_LOGS)
+	VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef VIEW_LIB=$@ $(VIEW_RUN) \
+	    > $(HANDOFF_LOGS)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/views_$*.log; rm -f $@; false)
+	grep -q "^wrote $@" $(HANDOFF_LOGS)/views_$*.log
+
+$(HANDOFF_DIR)/aytos.lef $(HANDOFF_DIR)/aytos.v $(HANDOFF_DIR)/aytos_pg.v: $(HANDOFF_DIR)/aytos_typ_1p20V_25C.lib
+	test -s $@
+
+# -----------------------------------------------------------------------------
+# SDC per mode, written by OpenSTA with propagated clocks
+# -----------------------------------------------------------------------------
+$(HANDOFF_DIR)/aytos_%.sdc: $(HANDOFF_DB) constraints/%.sdc constraints/clocks.sdc constraints/ports.sdc \
+                            flow/views.tcl flow/common.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	VIEW_MODE=$* $(VIEW_RUN) > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; rm -f $@; false)
+	grep -q "^wrote $@" $(HANDOFF_LOGS)/sdc_$*.log
+
+# -----------------------------------------------------------------------------
+# Sign-off's parasitics and the merged GDS, copied
+# -----------------------------------------------------------------------------
+$(HANDOFF_DIR)/aytos_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/aytos.gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Scan chains traced in the final netlist, and their integrity vectors
+# -----------------------------------------------------------------------------
+$(HANDOFF_DIR)/aytos_scan_chains.txt: $(HANDOFF_DIR)/aytos.v $(HANDOFF_CHAINS) scripts/chain_table.tcl
+	mkdir -p $(HANDOFF_DIR)/doc $(HANDOFF_LOGS)
+	CHAIN_NETLIST=$< CHAIN_LIST=$(HANDOFF_CHAINS) CHAIN_OUT=$@ CHAIN_TABLE=$(HANDOFF_DIR)/doc/scan_chains.rst \
+	    openroad -exit scripts/chain_table.tcl > $(HANDOFF_LOGS)/chains.log 2>&1 \
+	    || (tail -20 $(HANDOFF_LOGS)/chains.log; rm -f $@; false)
+
+$(HANDOFF_DIR)/aytos_scan_vectors.txt: $(HANDOFF_DIR)/aytos_scan_chains.txt scripts/scan_vectors.py
+	python3 scripts/scan_vectors.py write --chains $< --out $@
+
+# -----------------------------------------------------------------------------
+# Read-back and manifest
+# -----------------------------------------------------------------------------
+# Each view is read by the tool that would use it, and the manifest is made
+# only when every read is clean and no view is older than the database.
+$(HANDOFF_DIR)/readback.log: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/doc/pads.rst scripts/handoff.py
+	$(HANDOFF_SCRIPT) readback --dir $(HANDOFF_DIR) --log $@
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/readback.log $(HANDOFF_DIR)/doc/tables.txt
+	$(HANDOFF_SCRIPT) manifest --dir $(HANDOFF_DIR) --db $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
+	    --signoff $(HANDOFF_SIGNOFF) --stage $(FINAL_STAGE) --out $@
+
+# -----------------------------------------------------------------------------
+# Documentation tables from the final layout
+# -----------------------------------------------------------------------------
+# The tables under doc/generated are committed; the hand-off fails when the
+# final layout no longer gives the same rows.
+DOC_TABLES = outline.rst pads.rst spares.rst spare_cells.rst scan_chains.rst
+
+$(HANDOFF_DIR)/doc/pads.rst: $(HANDOFF_DB) scripts/pad_table.tcl
+	mkdir -p $(HANDOFF_DIR)/doc
+	TABLE_DB=$< TABLE_DIR=$(HANDOFF_DIR)/doc openroad -exit scripts/pad_table.tcl > $(HANDOFF_LOGS)/pads.log 2>&1 \
+	    || (tail -20 $(HANDOFF_LOGS)/pads.log; rm -f $@; false)
+
+$(HANDOFF_DIR)/doc/outline.rst: $(HANDOFF_DIR)/doc/pads.rst
+	test -s $@
+
+$(HANDOFF_DIR)/doc/spares.rst: $(HANDOFF_DB) scripts/spare_table.tcl
+	mkdir -p $(HANDOFF_DIR)/doc
+	TABLE_DB=$< TABLE_DIR=$(HANDOFF_DIR)/doc openroad -exit scripts/spare_table.tcl > $(HANDOFF_LOGS)/spares.log 2>&1 \
+	    || (tail -20 $(HANDOFF_LOGS)/spares.log; rm -f $@; false)
+
+$(HANDOFF_DIR)/doc/spare_cells.rst: $(HANDOFF_DIR)/doc/spares.rst
+	test -s $@
+
+$(HANDOFF_DIR)/doc/scan_chains.rst: $(HANDOFF_DIR)/aytos_scan_chains.txt
+	test -s $@
+
+$(HANDOFF_DIR)/doc/tables.txt: $(addprefix $(HANDOFF_DIR)/doc/,$(DOC_TABLES)) scripts/handoff.py
+	$(HANDOFF_SCRIPT) tables --built $(HANDOFF_DIR)/doc --committed doc/generated --out $@ $(DOC_TABLES)
+
+# Copies the tables of the final layout into doc/generated, for a commit
+doc-tables: $(addprefix $(HANDOFF_DIR)/doc/,$(DOC_TABLES))
+	mkdir -p doc/generated
+	cp $^ doc/generated/
+
+# -----------------------------------------------------------------------------
+# Scan vectors on the final netlist
+# -----------------------------------------------------------------------------
+SCAN_VECTOR_WORK = $(HANDOFF_DIR)/scan_vectors
+
+check-scan-vectors: $(HANDOFF_DIR)/aytos_scan_vectors.txt $(HANDOFF_DIR)/aytos.v
+	python3 scripts/scan_vectors.py run --vectors $< --netlist $(HANDOFF_DIR)/aytos.v \
+	    --work $(SCAN_VECTOR_WORK)/check
+
+# The vectors must fail on a copy of the netlist with chain 1 cut in the
+# middle, and only on that chain.
+check-scan-vectors-fault: $(HANDOFF_DIR)/aytos_scan_vectors.txt $(HANDOFF_DIR)/aytos.v $(HANDOFF_CHAINS)
+	mkdir -p $(SCAN_VECTOR_WORK)/fault
+	python3 scripts/scan_shift.py cut --netlist $(HANDOFF_DIR)/aytos.v --chains $(HANDOFF_CHAINS) --chain 1 \
+	    --out $(SCAN_VECTOR_WORK)/fault/aytos_cut.v
+	if python3 scripts/scan_vectors.py run --vectors $< --netlist $(SCAN_VECTOR_WORK)/fault/aytos_cut.v \
+	    --work $(SCAN_VECTOR_WORK)/fault > $(SCAN_VECTOR_WORK)/fault/run.log 2>&1; \
+	    then cat $(SCAN_VECTOR_WORK)/fault/run.log; echo "scan vectors passed a cut chain"; false; fi
+	cat $(SCAN_VECTOR_WORK)/fault/run.log
+	grep -q "^chain 1 .* FAIL$$" $(SCAN_VECTOR_WORK)/fault/run.log
+	test $$(grep -c "^chain [023] .* PASS$$" $(SCAN_VECTOR_WORK)/fault/run.log) -eq 3
+	@echo "scan vectors caught the cut chain"
+
+# -----------------------------------------------------------------------------
+# Planted faults for the read-back and the manifest
+# -----------------------------------------------------------------------------
+# A copy of the hand-off with a cut Liberty file, a fast view that is the
+# slow one, and a netlist older than the database must each fail.
+HANDOFF_FAULT = $(HANDOFF_DIR)/fault
+
+check-handoff-fault: $(HANDOFF_DIR)/manifest.txt
+	$(HANDOFF_SCRIPT) fault --dir $(HANDOFF_DIR) --work $(HANDOFF_FAULT) --db $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
+	    --signoff $(HANDOFF_SIGNOFF) --stage $(FINAL_STAGE)
