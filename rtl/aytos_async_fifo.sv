@@ -7,12 +7,14 @@ module aytos_async_fifo #(
     parameter int ADDR_BITS = 5
 ) (
     input  wire                 wr_clk,
+    input  wire                 wr_sync_clk,
     input  wire                 wr_rst_n,
     input  wire                 wr_en,
     input  wire [WIDTH-1:0]     wr_data,
     output wire                 wr_full,
     output wire [ADDR_BITS:0]   wr_used,
     input  wire                 rd_clk,
+    input  wire                 rd_sync_clk,
     input  wire                 rd_rst_n,
     input  wire                 rd_en,
     output wire [WIDTH-1:0]     rd_data,
@@ -46,10 +48,12 @@ module aytos_async_fifo #(
     // =========================================================================
     // Write side
     // =========================================================================
+    // Each pointer synchronizer takes its own clock input, which stays on while
+    // the other registers of its side can sit behind a clock gate.
     aytos_sync_bus #(
         .WIDTH (ADDR_BITS + 1)
     ) u_rd_ptr_sync (
-        .clk   (wr_clk),
+        .clk   (wr_sync_clk),
         .rst_n (wr_rst_n),
         .d     (rd_gray_q),
         .q     (rd_gray_w)
@@ -96,7 +100,7 @@ module aytos_async_fifo #(
     aytos_sync_bus #(
         .WIDTH (ADDR_BITS + 1)
     ) u_wr_ptr_sync (
-        .clk   (rd_clk),
+        .clk   (rd_sync_clk),
         .rst_n (rd_rst_n),
         .d     (wr_gray_q),
         .q     (wr_gray_r)

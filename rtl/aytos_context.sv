@@ -63,7 +63,8 @@ module aytos_context (
     output wire         hkey_we,
     output wire [7:0]   hkey_addr,
     output wire [127:0] hkey_wdata,
-    input  wire [127:0] hkey_rdata
+    input  wire [127:0] hkey_rdata,
+    output wire         idle
 );
 
     localparam logic [4:0]  STATUS_OK       = 5'd0;
@@ -703,6 +704,15 @@ module aytos_context (
     assign cmd_rdata        = cmd_rdata_q;
     assign key_load_aborted = key_load_aborted_q;
     assign bist_start       = bist_start_q;
+
+    // =========================================================================
+    // Idle
+    // =========================================================================
+    // Every register that still has to move counts, the one-cycle pulses and
+    // the ready level included, because the core clock stops once this is set.
+    assign idle = command_idle & ~fetch_busy & (table_count_q == 4'd0) & ~clear_active_q & ~bist_active_q &
+                  ~bist_start_q & ~job_valid_q & ~result_wait_q & ~fz_valid_q & ~cmd_done_q & ~reply_valid_q &
+                  ~setup_req_q & (setup_read_q == 3'b000) & (ready_q == ready);
 
     // =========================================================================
     // Assertions

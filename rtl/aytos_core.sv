@@ -246,7 +246,9 @@ module aytos_core #(
     wire         ghash_idle;
     wire         verdict_idle;
     wire         fbuf_idle;
+    wire         context_idle;
     wire         datapath_idle;
+    wire         command_pending;
 
     assign datapath_idle = ingress_empty & parser_idle & crypt_idle & ghash_idle & verdict_idle & fbuf_idle;
 
@@ -285,6 +287,99 @@ module aytos_core #(
     wire [31:0]  fbuf1_a_rdata;
 
     // =========================================================================
+    // Root clock gates
+    // =========================================================================
+    // The gated units hand work to each other in consecutive cycles, and some
+    // of it (frame_done, rsv_done, s_res_valid) as pulses without a ready, so
+    // every root gate opens on one enable. The ingress read side, the ring's
+    // core side, the synchronizers and the reset synchronizers stay on core_clk.
+    localparam logic [1:0] RUN_HOLD = 2'd3;
+
+    wire       run_next;
+    reg        core_run_q;
+    reg  [1:0] run_hold_q;
+    wire       core_clk_parser;
+    wire       core_clk_context;
+    wire       core_clk_crypt;
+    wire       core_clk_verdict;
+    wire       core_clk_fbuf;
+    wire       core_clk_bist;
+    wire       core_clk_memory;
+
+    // A word in the ingress FIFO and a ring request both show a cycle before
+    // the units see them, so the enable can come from a register.
+    assign run_next = ~datapath_idle | ~context_idle | command_pending | bist_running | ~dp_rst_n_c;
+
+    // The hold keeps the clocks on for three cycles after the last activity,
+    // so that one-cycle pulses and registered idle flags settle first.
+    always @(posedge core_clk or negedge core_rst_n_c) begin
+        if (!core_rst_n_c) begin
+            run_hold_q <= RUN_HOLD;
+        end else if (run_next) begin
+            run_hold_q <= RUN_HOLD;
+        end else if (run_hold_q != 2'd0) begin
+            run_hold_q <= run_hold_q - 2'd1;
+        end
+    end
+
+    always @(posedge core_clk or negedge core_rst_n_c) begin
+        if (!core_rst_n_c) begin
+            core_run_q <= 1'b1;
+        end else begin
+            core_run_q <= run_next | (run_hold_q != 2'd0);
+        end
+    end
+
+    aytos_clock_gate u_gate_parser (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_parser)
+    );
+
+    aytos_clock_gate u_gate_context (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_context)
+    );
+
+    aytos_clock_gate u_gate_crypt (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_crypt)
+    );
+
+    aytos_clock_gate u_gate_verdict (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_verdict)
+    );
+
+    aytos_clock_gate u_gate_fbuf (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_fbuf)
+    );
+
+    aytos_clock_gate u_gate_bist (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_bist)
+    );
+
+    aytos_clock_gate u_gate_memory (
+        .clk         (core_clk),
+        .enable      (core_run_q),
+        .test_enable (test_mode),
+        .gated_clk   (core_clk_memory)
+    );
+
+    // =========================================================================
     // Units
     // =========================================================================
     aytos_ingress u_ingress (
@@ -306,7 +401,7 @@ module aytos_core #(
     );
 
     aytos_parser u_parser (
-        .clk           (core_clk),
+        .clk           (core_clk_parser),
         .rst_n         (dp_rst_n_c),
         .word_valid    (word_valid),
         .word_data     (word_data),
@@ -329,7 +424,7 @@ module aytos_core #(
     );
 
     aytos_context u_context (
-        .clk              (core_clk),
+        .clk              (core_clk_context),
         .core_rst_n       (core_rst_n_c),
         .dp_rst_n         (dp_rst_n_c),
         .ring_rst_n       (ring_rst_n_c),
@@ -389,11 +484,12 @@ module aytos_core #(
         .hkey_we          (hkey_we),
         .hkey_addr        (hkey_addr),
         .hkey_wdata       (hkey_wdata),
-        .hkey_rdata       (hkey_rdata)
+        .hkey_rdata       (hkey_rdata),
+        .idle             (context_idle)
     );
 
     aytos_crypt u_crypt (
-        .clk             (core_clk),
+        .clk             (core_clk_crypt),
         .rst_n           (dp_rst_n_c),
         .tok_valid       (tok_valid),
         .tok_ready       (tok_ready),
@@ -444,7 +540,7 @@ module aytos_core #(
     aytos_aes #(
         .SBOX_COLUMNS (SBOX_COLUMNS)
     ) u_aes (
-        .clk          (core_clk),
+        .clk          (core_clk_crypt),
         .rst_n        (core_rst_n_c),
         .frame_flush  (~dp_rst_n_c),
         .f_job_valid  (f_job_valid),
@@ -464,7 +560,7 @@ module aytos_core #(
     );
 
     aytos_ghash u_ghash (
-        .clk       (core_clk),
+        .clk       (core_clk_crypt),
         .rst_n     (dp_rst_n_c),
         .in_valid  (gh_valid),
         .in_ready  (gh_ready),
@@ -479,7 +575,7 @@ module aytos_core #(
     );
 
     aytos_verdict u_verdict (
-        .clk           (core_clk),
+        .clk           (core_clk_verdict),
         .dp_rst_n      (dp_rst_n_c),
         .core_rst_n    (core_rst_n_c),
         .fi_valid      (fi_valid),
@@ -518,7 +614,8 @@ module aytos_core #(
     );
 
     aytos_fbuf u_fbuf (
-        .core_clk     (core_clk),
+        .core_clk     (core_clk_fbuf),
+        .sync_clk     (core_clk),
         .dp_rst_n_c   (dp_rst_n_c),
         .rx_clk       (rx_clk),
         .dp_rst_n_p   (dp_rst_n_p),
@@ -587,11 +684,12 @@ module aytos_core #(
         .bist_running     (bist_running),
         .bist_done        (bist_done),
         .bist_pass        (bist_pass),
-        .bist_fail        (bist_fail)
+        .bist_fail        (bist_fail),
+        .command_pending  (command_pending)
     );
 
     aytos_mbist u_mbist (
-        .clk           (core_clk),
+        .clk           (core_clk_bist),
         .rst_n         (core_rst_n_c),
         .start         (bist_start),
         .running       (bist_running),
@@ -622,7 +720,7 @@ module aytos_core #(
     // Memories
     // =========================================================================
     aytos_sram_sp #(.WORDS(256), .BITS(64)) u_key0 (
-        .clk       (core_clk),
+        .clk       (core_clk_memory),
         .rst_n     (core_rst_n_c),
         .test_mode (test_mode),
         .clk_en    (sram_clk_en),
@@ -640,7 +738,7 @@ module aytos_core #(
     );
 
     aytos_sram_sp #(.WORDS(256), .BITS(64)) u_key1 (
-        .clk       (core_clk),
+        .clk       (core_clk_memory),
         .rst_n     (core_rst_n_c),
         .test_mode (test_mode),
         .clk_en    (sram_clk_en),
@@ -658,7 +756,7 @@ module aytos_core #(
     );
 
     aytos_sram_sp #(.WORDS(256), .BITS(64)) u_hkey0 (
-        .clk       (core_clk),
+        .clk       (core_clk_memory),
         .rst_n     (core_rst_n_c),
         .test_mode (test_mode),
         .clk_en    (sram_clk_en),
@@ -676,7 +774,7 @@ module aytos_core #(
     );
 
     aytos_sram_sp #(.WORDS(256), .BITS(64)) u_hkey1 (
-        .clk       (core_clk),
+        .clk       (core_clk_memory),
         .rst_n     (core_rst_n_c),
         .test_mode (test_mode),
         .clk_en    (sram_clk_en),
@@ -694,7 +792,7 @@ module aytos_core #(
     );
 
     aytos_sram_sp #(.WORDS(256), .BITS(16)) u_setup (
-        .clk       (core_clk),
+        .clk       (core_clk_memory),
         .rst_n     (core_rst_n_c),
         .test_mode (test_mode),
         .clk_en    (sram_clk_en),
@@ -713,9 +811,9 @@ module aytos_core #(
 
     // Freshness: port A reads, port B writes, both on the core clock
     aytos_sram_dp #(.WORDS(256), .BITS(32), .B_CLOCK_MUX(1'b0)) u_fresh (
-        .a_clk       (core_clk),
+        .a_clk       (core_clk_memory),
         .a_rst_n     (core_rst_n_c),
-        .b_clk       (core_clk),
+        .b_clk       (core_clk_memory),
         .b_rst_n     (core_rst_n_c),
         .test_mode   (test_mode),
         .clk_en      (sram_clk_en),
@@ -742,7 +840,7 @@ module aytos_core #(
 
     // Frame buffer: port A written on the core clock, port B read on the port clock
     aytos_sram_dp #(.WORDS(512), .BITS(32), .B_CLOCK_MUX(1'b1)) u_fbuf0 (
-        .a_clk       (core_clk),
+        .a_clk       (core_clk_memory),
         .a_rst_n     (dp_rst_n_c),
         .b_clk       (rx_clk),
         .b_rst_n     (dp_rst_n_p),
@@ -770,7 +868,7 @@ module aytos_core #(
     );
 
     aytos_sram_dp #(.WORDS(512), .BITS(32), .B_CLOCK_MUX(1'b1)) u_fbuf1 (
-        .a_clk       (core_clk),
+        .a_clk       (core_clk_memory),
         .a_rst_n     (dp_rst_n_c),
         .b_clk       (rx_clk),
         .b_rst_n     (dp_rst_n_p),
@@ -796,5 +894,28 @@ module aytos_core #(
         .bist_b_req  (bist_rd_all),
         .bist_b_addr (bist_rd_addr)
     );
+
+    // =========================================================================
+    // Assertions
+    // =========================================================================
+    reg check_q;
+
+    always @(posedge core_clk or negedge core_rst_n_c) begin
+        if (!core_rst_n_c) begin
+            check_q <= 1'b0;
+        end else begin
+            check_q <= 1'b1;
+        end
+    end
+
+    // no work reaches a unit, or stays in one, behind closed root gates
+    a_word_clocked    : assert property (@(posedge core_clk) !check_q || !word_valid || core_run_q);
+    a_command_clocked : assert property (@(posedge core_clk) !check_q || !cmd_valid || core_run_q);
+
+    // A port reset clears the frame buffer's idle flag without a clock, and
+    // the gates open one cycle later.
+    a_units_clocked   : assert property (@(posedge core_clk)
+        !check_q || !dp_rst_n_c || core_run_q ||
+        (parser_idle & crypt_idle & ghash_idle & verdict_idle & fbuf_idle & context_idle & ~bist_running));
 
 endmodule

@@ -4,6 +4,7 @@
 
 module aytos_fbuf (
     input  wire         core_clk,
+    input  wire         sync_clk,
     input  wire         dp_rst_n_c,
     input  wire         rx_clk,
     input  wire         dp_rst_n_p,
@@ -63,7 +64,7 @@ module aytos_fbuf (
     aytos_sync_bus #(
         .WIDTH (10)
     ) u_free_sync (
-        .clk   (core_clk),
+        .clk   (sync_clk),
         .rst_n (dp_rst_n_c),
         .d     (free_gray_q),
         .q     (free_gray_c)
@@ -329,17 +330,19 @@ module aytos_fbuf (
         .WIDTH     (27),
         .ADDR_BITS (2)
     ) u_desc_fifo (
-        .wr_clk   (core_clk),
-        .wr_rst_n (dp_rst_n_c),
-        .wr_en    (desc_push),
-        .wr_data  (desc_data_q),
-        .wr_full  (desc_full),
-        .wr_used  (desc_used),
-        .rd_clk   (rx_clk),
-        .rd_rst_n (dp_rst_n_p),
-        .rd_en    (desc_pop),
-        .rd_data  (desc_head),
-        .rd_empty (desc_empty)
+        .wr_clk      (core_clk),
+        .wr_sync_clk (sync_clk),
+        .wr_rst_n    (dp_rst_n_c),
+        .wr_en       (desc_push),
+        .wr_data     (desc_data_q),
+        .wr_full     (desc_full),
+        .wr_used     (desc_used),
+        .rd_clk      (rx_clk),
+        .rd_sync_clk (rx_clk),
+        .rd_rst_n    (dp_rst_n_p),
+        .rd_en       (desc_pop),
+        .rd_data     (desc_head),
+        .rd_empty    (desc_empty)
     );
 
     assign desc_valid   = ~desc_empty;

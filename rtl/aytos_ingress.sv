@@ -112,17 +112,19 @@ module aytos_ingress (
         .WIDTH     (17),
         .ADDR_BITS (5)
     ) u_fifo (
-        .wr_clk   (rx_clk),
-        .wr_rst_n (dp_rst_n_p),
-        .wr_en    (fifo_write),
-        .wr_data  ({rx_last_q, rx_data_q}),
-        .wr_full  (fifo_full),
-        .wr_used  (fifo_used),
-        .rd_clk   (core_clk),
-        .rd_rst_n (dp_rst_n_c),
-        .rd_en    (fifo_read),
-        .rd_data  (fifo_rd_data),
-        .rd_empty (fifo_empty)
+        .wr_clk      (rx_clk),
+        .wr_sync_clk (rx_clk),
+        .wr_rst_n    (dp_rst_n_p),
+        .wr_en       (fifo_write),
+        .wr_data     ({rx_last_q, rx_data_q}),
+        .wr_full     (fifo_full),
+        .wr_used     (fifo_used),
+        .rd_clk      (core_clk),
+        .rd_sync_clk (core_clk),
+        .rd_rst_n    (dp_rst_n_c),
+        .rd_en       (fifo_read),
+        .rd_data     (fifo_rd_data),
+        .rd_empty    (fifo_empty)
     );
 
     // =========================================================================

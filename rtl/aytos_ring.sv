@@ -23,7 +23,8 @@ module aytos_ring (
     input  wire         bist_running,
     input  wire         bist_done,
     input  wire         bist_pass,
-    input  wire         bist_fail
+    input  wire         bist_fail,
+    output wire         command_pending
 );
 
     localparam logic [15:0] STATUS_MARKER = 16'hA5C3;
@@ -239,20 +240,21 @@ module aytos_ring (
     // Core side
     // =========================================================================
     aytos_ring_core_side u_core_side (
-        .core_clk       (core_clk),
-        .core_rst_n     (core_rst_n),
-        .request        (request_q),
-        .ring_up        (ring_up_q),
-        .acknowledge    (acknowledge),
-        .result_refused (result_refused),
-        .result_rdata   (result_rdata),
-        .cmd_valid      (cmd_valid),
-        .cmd_done       (cmd_done),
-        .cmd_refused    (cmd_refused),
-        .cmd_rdata      (cmd_rdata),
-        .bist_running   (bist_running),
-        .bist_done      (bist_done),
-        .bist_done_held (bist_done_held)
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .request         (request_q),
+        .ring_up         (ring_up_q),
+        .acknowledge     (acknowledge),
+        .result_refused  (result_refused),
+        .result_rdata    (result_rdata),
+        .cmd_valid       (cmd_valid),
+        .cmd_done        (cmd_done),
+        .cmd_refused     (cmd_refused),
+        .cmd_rdata       (cmd_rdata),
+        .bist_running    (bist_running),
+        .bist_done       (bist_done),
+        .bist_done_held  (bist_done_held),
+        .command_pending (command_pending)
     );
 
     assign cmd_op      = cmd_op_q;

@@ -16,7 +16,8 @@ module aytos_ring_core_side (
     input  wire [15:0] cmd_rdata,
     input  wire        bist_running,
     input  wire        bist_done,
-    output wire        bist_done_held
+    output wire        bist_done_held,
+    output wire        command_pending
 );
 
     wire        request_c;
@@ -105,5 +106,8 @@ module aytos_ring_core_side (
     assign result_rdata   = result_rdata_q;
     assign cmd_valid      = cmd_valid_q;
     assign bist_done_held = bist_done_q;
+
+    // Raised one cycle ahead of cmd_valid and held until the done
+    assign command_pending = ((request_c ^ request_seen_q) & ring_up_c) | cmd_valid_q | pending_q;
 
 endmodule
