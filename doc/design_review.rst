@@ -320,6 +320,18 @@ that does not exist yet is marked (planned).
      - Outside shift the scan inputs take their chain's functional budget and
        the scan outputs, which carry no data there, are false paths.
      - signoff ``sdc`` and ``slack`` in ``func``
+   * - R30
+     - Idle standard-cell power was 22.47% of full load (8.34 of 37.12 mW).
+       Every clock gate sat at a leaf, so the ``core_clk`` tree down to 188
+       register gates and about 670 registers without an enable toggled with
+       no frame or ring command in flight.
+     - serious
+     - Root clock gates stop the parser, context, crypt with AES and GHASH,
+       verdict, frame buffer write side, BIST and SRAM wrappers on one
+       enable register, set a cycle ahead of new work and held three cycles.
+       Synchronizers and the crossings' core sides stay on ``core_clk``.
+     - run 07, ``make check-idle-power``, assertions in ``aytos_core`` in
+       every bench run
 
 3 Checked and found sound
 =========================
