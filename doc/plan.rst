@@ -507,12 +507,60 @@ synchronizers are bypassed and the clock gates are open.
 7.2 Clock gating
 ----------------
 
-Register clock gates are inferred at synthesis with Yosys ``clockgate`` as
-``sg13g2_slgcp_1``, with the test enable on ``test_mode``. The RTL writes a
-register with an enable wherever it holds its value, and at least 85% of the
-flops must end up behind a gate. At the trial placement 91.0% of the flops are
-gated (run 02 in ``runs/``). Only the SRAM clock gates and the frame buffer's
-port-B clock mux are instantiated in the RTL.
+Clocks are gated at two levels, both with ``sg13g2_slgcp_1`` and the test
+enable on ``test_mode``, so that scan shift clocks every flop. Root gates in
+``aytos_core`` stop whole subtrees of ``core_clk`` while the chip idles, and
+register gates below them stop registers that hold their value. The root
+gates are listed in the table.
+
+==================  ===========================================================
+Root gate           Logic behind it
+==================  ===========================================================
+``u_gate_parser``   parser
+``u_gate_context``  context
+``u_gate_crypt``    crypt, AES and GHASH
+``u_gate_verdict``  verdict
+``u_gate_fbuf``     frame buffer write side, descriptor FIFO write side
+``u_gate_bist``     memory BIST
+``u_gate_memory``   SRAM wrappers and the macros' ``core_clk`` ports
+==================  ===========================================================
+
+The seven gates share one enable, the register ``core_run_q`` on the ungated
+``core_clk``. The units hand work to each other in consecutive cycles, some
+of it as pulses without a ready (``frame_done``, ``rsv_done``,
+``s_res_valid``), so they must run together. The enable must settle through
+the whole tree, so it comes straight from a register that is set one cycle
+before any unit sees new work. It is set while any of the following holds:
+
+* a word is in the ingress FIFO, which is one cycle ahead of ``word_valid``,
+* a ring request toggle has arrived, one cycle ahead of ``cmd_valid``, or a
+  command is open until its done,
+* a gated unit is busy, by the idle flags of the parser, crypt, GHASH,
+  verdict, frame buffer and context (the context also counts its setup
+  clear, its one-cycle pulses and its ready level),
+* BIST runs,
+* ``dp_rst_n_c`` is asserted, so that the synchronous resets in the SRAM
+  wrappers see clock edges.
+
+The enable stays set for three cycles after the last of these clears, so
+that one-cycle pulses and the frame buffer's registered idle flag settle
+before the clocks stop, and it is set during a core reset. Three assertions
+in ``aytos_core`` check in every bench run that no word or command reaches a
+unit, and no unit is busy, while the root gates are closed.
+
+The ingress FIFO's read side, the core side of the ring crossing, the reset
+synchronizers and the enable register with its hold counter stay on the
+ungated ``core_clk``. So do the pointer synchronizers of the frame buffer's
+write side, which take their own clock input. ``rx_clk`` and ``ring_clk``
+have no root gates.
+
+Register clock gates are inferred at synthesis with Yosys ``clockgate``. The
+RTL writes a register with an enable wherever it holds its value, and at
+least 85% of the flops must end up behind a gate, counted through both
+levels. At the clock tree of run 07, 95.7% of the flops are behind a gate,
+and idle standard-cell power is 7.97% of full load on placement estimates.
+Only the root gates, the SRAM clock gates and the frame buffer's port-B clock
+mux are instantiated in the RTL.
 
 7.3 Memory BIST
 ---------------
