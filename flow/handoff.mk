@@ -23,7 +23,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/aytos.gds $(HANDOFF_DIR)/aytos.lef \
                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/aytos_$(mode).sdc) \
                 $(HANDOFF_DIR)/aytos_scan_chains.txt $(HANDOFF_DIR)/aytos_scan_vectors.txt
 
-.PHONY: handoff check-handoff-fault doc-tables check-scan-vectors check-scan-vectors-fault
+.PHONY: handoff check-handoff-fault doc-tables pad-current check-scan-vectors check-scan-vectors-fault
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
@@ -117,6 +117,13 @@ $(HANDOFF_DIR)/doc/tables.txt: $(addprefix $(HANDOFF_DIR)/doc/,$(DOC_TABLES)) sc
 doc-tables: $(addprefix $(HANDOFF_DIR)/doc/,$(DOC_TABLES))
 	mkdir -p doc/generated
 	cp $^ doc/generated/
+
+# Current of each core supply pad, from an IR run fed at the pads
+PAD_CURRENT_IR ?= $(HANDOFF_SIGNOFF)/ir
+
+pad-current:
+	mkdir -p doc/generated
+	python3 scripts/pad_current.py $(PAD_CURRENT_IR) --out doc/generated/pad_current.rst
 
 # -----------------------------------------------------------------------------
 # Scan vectors on the final netlist

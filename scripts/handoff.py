@@ -223,21 +223,16 @@ def openroad_lib_script(directory, corner):
         f"puts \"READBACK lib_{corner} done\""]) + "\n"
 
 
-def sta_script(directory, mode):
-    lines = [f"define_corners {' '.join(CORNERS)}"]
-    for corner in CORNERS:
-        lines += [f"read_liberty -corner {corner} {library}" for library in kit_libraries(corner)]
-    lines += [f"read_verilog {directory}/aytos.v", "link_design aytos"]
-    lines += [f"read_spef -corner {corner} {directory}/aytos_{corner}.spef" for corner in CORNERS]
-    lines += [f"read_sdc {directory}/aytos_{mode}.sdc",
+def sta_script(directory, mode, corner):
+    lines = [f"read_liberty {library}" for library in kit_libraries(corner)]
+    lines += [f"read_verilog {directory}/aytos.v", "link_design aytos",
+              f"read_spef {directory}/aytos_{corner}.spef",
+              f"read_sdc {directory}/aytos_{mode}.sdc",
               "puts \"READ clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]\"",
-              "report_parasitic_annotation"]
-    # Slack as read, beside sign-off's figures, not in their place
-    for corner in CORNERS:
-        lines += [f"set scene [sta::find_scene {corner}]",
-                  f"puts \"READ slack {corner} setup [sta::format_time [sta::worst_slack_scene $scene max] 3] "
-                  f"hold [sta::format_time [sta::worst_slack_scene $scene min] 3] ns\""]
-    lines.append(f"puts \"READBACK sdc_{mode} done\"")
+              "report_parasitic_annotation -report_unannotated",
+              "puts \"READ slack setup [sta::format_time [sta::worst_slack_cmd max] 3] "
+              "hold [sta::format_time [sta::worst_slack_cmd min] 3] ns\"",
+              f"puts \"READBACK sdc_{mode}_{corner} done\""]
     return "\n".join(lines) + "\n"
 
 
@@ -329,19 +324,17 @@ def readback(arguments):
             name = "netlist_pg" if power else "netlist"
             sessions.append(run_session(name, ["yosys", "-q", "-l", os.path.join(work, f"{name}.yosys.log"), "-s",
                                                script(f"{name}.ys", yosys_script(directory, work, power))], work))
+    # One corner a session: with several, the forwarded tx_clk takes the
+    # latency of one corner into another
     if wanted("sdc"):
         for mode in MODES:
-            sessions.append(run_session(f"sdc_{mode}", ["sta", "-no_init", "-no_splash", "-exit",
-                                        script(f"sdc_{mode}.tcl", sta_script(directory, mode))], work))
+            for corner in CORNERS:
+                name = f"sdc_{mode}_{corner}"
+                sessions.append(run_session(name, ["sta", "-no_init", "-no_splash", "-exit",
+                                                   script(f"{name}.tcl", sta_script(directory, mode, corner))], work))
 
     problems = [f"missing view {name}" for name in missing]
     report = []
-    for session in sessions:
-        if session["status"] != 0:
-            problems.append(f"{session['name']}: exit status {session['status']}")
-        if not session["finished"]:
-            problems.append(f"{session['name']}: did not reach its end")
-        problems += [f"{session['name']}: {line.strip()}" for line in session["errors"]]
 
     # Yosys writes its own log; the errors there count too
     for power in (False, True):
@@ -363,12 +356,36 @@ def readback(arguments):
                     entry = session["warnings"].setdefault(message_key(line), [0, line.strip()])
                     entry[0] += 1
 
+    for session in sessions:
+        if session["status"] != 0:
+            problems.append(f"{session['name']}: exit status {session['status']}")
+        if not session["finished"]:
+            problems.append(f"{session['name']}: did not reach its end")
+        problems += [f"{session['name']}: {line.strip()}" for line in session["errors"]]
+        if session["name"].startswith("sdc_"):
+            with open(session["log"]) as log:
+                text = log.read()
+            annotation = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially", text, re.S)
+            if annotation:
+                kinds = {}
+                for pin in annotation.group(2).split():
+                    kind = re.sub(r"\d+", "N", pin)
+                    kinds[kind] = kinds.get(kind, 0) + 1
+                common = ", ".join(f"{kind} x{count}" for kind, count in
+                                   sorted(kinds.items(), key=lambda item: -item[1])[:6])
+                session["facts"].append(f"unannotated drivers {annotation.group(1)} ({common}, ...), "
+                                        f"partially annotated {annotation.group(3)}")
+            else:
+                problems.append(f"{session['name']}: no parasitic annotation report")
+
     # Content: pins against the netlist's ports, corners in order
     for session in sessions:
         for fact in session["facts"]:
             match = re.match(r"(?:signal pins|pins) (\d+): (.*)$", fact)
             if match and ports:
                 names = set(match.group(2).replace("{", "").replace("}", "").split())
+                buses = {name for name in names if any(port.startswith(name + "[") for port in ports)}
+                names -= buses | {"VDD", "VSS"}
                 if names != ports:
                     problems.append(f"{session['name']}: pins differ from the netlist's ports: "
                                     f"{sorted(names ^ ports)[:8]}")
@@ -412,6 +429,9 @@ def readback(arguments):
                 log.write(f"    read {fact[:300]}\n")
             for key, (number, example) in sorted(session["warnings"].items(), key=lambda item: -item[1][0]):
                 log.write(f"    warning x{number}: {example[:200]}\n")
+        if wanted("sdc"):
+            log.write("\nSlack above is as OpenSTA reads the hand-off views with its defaults, one corner a "
+                      "session; sign-off's own run judges timing.\n")
         for line in report:
             log.write(f"\n{line}\n")
         log.write("\n")
@@ -473,7 +493,8 @@ def manifest(arguments):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             problems.append(f"missing or empty view {name}")
             continue
-        source = f"{arguments.db}"
+        source = {"aytos_scan_chains.txt": "aytos.v", "aytos_scan_vectors.txt": "aytos_scan_chains.txt",
+                  "readback.log": "the files above"}.get(name, arguments.db)
         if name.endswith(".spef"):
             source = os.path.join(arguments.signoff, "parasitics", name[len("aytos_"):])
         elif name == "aytos.gds":
@@ -481,7 +502,7 @@ def manifest(arguments):
         if database_time is not None and os.path.getmtime(path) < database_time:
             problems.append(f"{name} is older than {arguments.db}")
         digest = sha256(path)
-        if source != arguments.db:
+        if name.endswith(".spef") or name == "aytos.gds":
             if not os.path.isfile(source):
                 problems.append(f"{name}: no source {source}")
             else:
