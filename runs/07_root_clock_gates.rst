@@ -104,6 +104,13 @@ of the RTL, with the ring request left out of the enable
 (``a_command_clocked`` in ``+test=commands``) and with the busy units left
 out (``a_word_clocked`` in ``+test=workload``).
 
+On the clock-tree netlist, the power flow's gate-level workload run passed
+(384 frames sent and checked, ``FIGURE frame_cycles 55``), ``make
+check-scan-shift`` shifted all four chains (3,052 / 3,051 / 1,198 / 326
+flops, 0 errors), so the root gates' test enable opens them in shift, and
+``make check-xreset`` found no control output unknown after reset on the RTL
+and on that netlist.
+
 The layout figures are given in the table.
 
 ===================================  ==========================  ==========================
@@ -153,7 +160,8 @@ Routing, the ECO stages, the final layout's power with extracted parasitics,
 and the sign-off checks that need them (``slack``, ``clocks``,
 ``electrical``, ``power``, ``ir``, and ``sdc``, ``constrained`` and
 ``exceptions`` on the routed database, which stopped with no routed net at
-the clock tree) were not run. Neither were ``gatesim``, ``crossings``,
-``structure``, ``make check-scan-shift`` and ``make check-xreset`` on the new
-netlist. The idle ratio at the clock tree leaves the routed tree's extra
-clock power unmeasured.
+the clock tree) were not run. Neither were ``gatesim``, ``crossings`` and
+``structure``. The idle ratio at the clock tree leaves the routed tree's
+extra clock power unmeasured. No bench test yet fails when the enable is
+stuck at 1, which changes power alone, and no mutant fell in the new enable
+logic.
