@@ -1,9 +1,9 @@
 # =============================================================================
 # handoff.mk : hand-off views of the final layout, read back and listed
 # =============================================================================
-# Parasitics are sign-off's extraction of the final stage, so the hand-off is
-# made after the sign-off run. A trial on a build that is not one's own keeps
-# every output apart with HANDOFF_DIR.
+# The parasitics are sign-off's extraction of the final stage, so the
+# hand-off is made after the sign-off run. HANDOFF_DIR keeps every output
+# apart from the build that the views are made from.
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
