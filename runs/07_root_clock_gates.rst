@@ -137,7 +137,12 @@ and +3.75 ns and +1.45 ns at the clock tree with propagated clocks in
 ``func`` and ``mbist`` (+35.24 ns and +1.45 ns in ``shift``). ``signoff run
 --early`` on the placed database passed ``sdc`` (34 of 34), ``constrained``
 (26 of 26) and ``exceptions`` (3 of 3), and ``equiv`` and ``rtl`` passed 6 of
-6 each on the clock-tree database (``-D stage=cts``).
+6 each on the clock-tree database (``-D stage=cts``). On that database
+``structure`` passed 6 of 6 and ``crossings`` failed 1 of 14 items. Yosys now
+keeps the merged top bit of the descriptor FIFO's write pointer as
+``wr_gray_q[2]`` instead of ``wr_bin_q[2]``, so the configuration's entry
+for ``u_core.u_fbuf.u_desc_fifo.wr_bin_q[2]`` matches no crossing. The
+crossing itself is found and listed under ``wr_gray_q``.
 
 Clock balancing
 ===============
@@ -160,8 +165,7 @@ Routing, the ECO stages, the final layout's power with extracted parasitics,
 and the sign-off checks that need them (``slack``, ``clocks``,
 ``electrical``, ``power``, ``ir``, and ``sdc``, ``constrained`` and
 ``exceptions`` on the routed database, which stopped with no routed net at
-the clock tree) were not run. Neither were ``gatesim``, ``crossings`` and
-``structure``. The idle ratio at the clock tree leaves the routed tree's
-extra clock power unmeasured. No bench test yet fails when the enable is
-stuck at 1, which changes power alone, and no mutant fell in the new enable
-logic.
+the clock tree) were not run, and neither was ``gatesim``. The idle ratio
+at the clock tree leaves the routed tree's extra clock power unmeasured. No
+bench test yet fails when the enable is stuck at 1, which changes power
+alone, and no mutant fell in the new enable logic.
