@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_balance.tcl : latency balancing between gated clock subtrees
+# clock_balance.tcl : fanout, latency and slew repair of the clock trees
 # =============================================================================
 
 # The tree builder makes one subtree for each clock gate and for the free
@@ -105,6 +105,127 @@ proc clock_sinks {block} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock nets and their loads
+# -----------------------------------------------------------------------------
+proc clock_nets {block} {
+    set nets [dict create]
+    foreach sink [clock_sinks $block] {
+        set iterm $sink
+        while {1} {
+            set net [$iterm getNet]
+            if {[dict exists $nets [$net getName]]} {
+                break
+            }
+            dict set nets [$net getName] $net
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[clock_tree_cell $master]} {
+                set iterm [$inst findITerm A]
+            } elseif {[clock_gate_cell $master]} {
+                set iterm [$inst findITerm CLK]
+            } else {
+                break
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc iterm_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+# Recursive halving along the longer side until each group holds at most
+# size loads
+proc location_groups {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    set keyed {}
+    foreach iterm $loads {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        lappend keyed [list $x $y $iterm]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted {}
+    foreach item [lsort -integer -index $axis $keyed] {
+        lappend sorted [lindex $item 2]
+    }
+    # Split on a multiple of size, so that no group is left small
+    set count [expr {int(ceil([llength $loads] / double($size)))}]
+    set half  [expr {$size * ($count / 2)}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [location_groups [lrange $sorted $half end] $size]]
+}
+
+proc group_centre {group} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+# -----------------------------------------------------------------------------
+# Fanout
+# -----------------------------------------------------------------------------
+# The builder leaves the root of a small H-tree driving every branch when
+# the branches are short: six gated subtrees had 32 loads on one buffer. A
+# net over the kit's limit of 8 gets one buffer for each group of up to 8
+# loads by location, level by level, until its driver meets the limit.
+set clock_fanout_limit  8
+set clock_fanout_buffer sg13g2_buf_8
+set block [ord::get_db_block]
+set fanout_count 0
+foreach net [clock_nets $block] {
+    set name [$net getName]
+    while {[llength [net_loads $net]] > $clock_fanout_limit} {
+        foreach group [location_groups [net_loads $net] $clock_fanout_limit] {
+            if {[llength $group] < 2} {
+                continue
+            }
+            set pins {}
+            foreach iterm $group {
+                lappend pins [sta::find_pin [iterm_name $iterm]]
+            }
+            insert_buffer -buffer_cell $clock_fanout_buffer -net $name -load_pins $pins \
+                -location [group_centre $group] \
+                -buffer_name clock_fanout_$fanout_count \
+                -net_name clock_fanout_net_$fanout_count
+            incr fanout_count
+        }
+        set net [$block findNet $name]
+    }
+}
+puts "clock fanout: $fanout_count buffers"
+
+# -----------------------------------------------------------------------------
 # Balancing rounds
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
@@ -182,3 +303,106 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         break
     }
 }
+
+# -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+# Clock pins must see at most 150 ps at the typical corner. The tree is held
+# to that at the slow corner on placement estimates, less a margin for the
+# routed wire and the antenna diodes. The builder's branch buffers drive
+# registers directly over long wires (a buffer 240 um from its four
+# registers in u_verdict), so the registers of a net over the target are
+# grouped by location, and each group away from the driver gets a buffer of
+# its own beside it. Every net is judged before any is changed: timing
+# queries after such changes in the same session read stale slews or stopped
+# with EST-0104 (inconsistent parasitics state). The stage's last session
+# reports the result.
+set clock_slew_target   0.130
+set clock_slew_diameter 40.0
+set clock_slew_reach    20.0
+
+proc group_diameter {group} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# Halving by location until each group spans at most the diameter
+proc close_groups {loads diameter} {
+    if {[llength $loads] < 2 || [group_diameter $loads] <= $diameter} {
+        return [list $loads]
+    }
+    set half [expr {[llength $loads] / 2}]
+    set groups {}
+    foreach group [location_groups $loads $half] {
+        lappend groups {*}[close_groups $group $diameter]
+    }
+    return $groups
+}
+
+estimate_parasitics -placement
+set sink_names [dict create]
+foreach sink [clock_sinks $block] {
+    dict set sink_names [iterm_name $sink] 1
+}
+set slow_nets {}
+foreach net [clock_nets $block] {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+        set name [iterm_name $iterm]
+        if {![dict exists $sink_names $name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    if {$worst > $clock_slew_target} {
+        lappend slow_nets [$net getName]
+    }
+}
+
+set slew_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach name $slow_nets {
+    set net    [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [net_loads $net] {
+        if {[dict exists $sink_names [iterm_name $iterm]]} {
+            lappend sinks $iterm
+        }
+    }
+    foreach group [close_groups $sinks $clock_slew_diameter] {
+        lassign [group_centre $group] x y
+        set reach [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
+        if {$reach <= $clock_slew_reach && [llength $group] < [llength $sinks]} {
+            continue
+        }
+        set pins {}
+        foreach iterm $group {
+            lappend pins [sta::find_pin [iterm_name $iterm]]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins \
+            -location [list $x $y] \
+            -buffer_name clock_slew_$slew_count \
+            -net_name clock_slew_net_$slew_count
+        incr slew_count
+    }
+}
+puts "clock slew: [llength $slow_nets] nets over [expr {$clock_slew_target * 1000}] ps, $slew_count buffers"

@@ -42,7 +42,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Global-route parasitics read about 0.6 ns worse than these estimates on
-# long nets, and repair is not possible there, so setup keeps a margin.
+# long nets, so setup keeps a margin.
 repair_timing -setup -setup_margin 0.2 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -54,8 +54,28 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded
-report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded
 report_design_area
 
 save_stage cts
+
+# -----------------------------------------------------------------------------
+# Hold in the test modes
+# -----------------------------------------------------------------------------
+# OpenSTA keeps every constraint read in a session, so each test mode is
+# repaired in a session of its own on the saved stage, and a last session
+# with the functional constraints checks setup again.
+foreach mode {mbist shift func} {
+    set log $build_dir/cts/hold_$mode.log
+    if {[catch {exec env HOLD_MODE=$mode HOLD_ESTIMATE=placement \
+            HOLD_DB_IN=$build_dir/cts/aytos.odb HOLD_DB_OUT=$build_dir/cts/aytos.odb \
+            openroad -exit flow/hold_mode.tcl > $log 2>@1} message]} {
+        error "hold repair in $mode failed, see $log: $message"
+    }
+    set report [open $log]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(hold_mode|worst slack|tns|\[INFO RSZ-00(32|46|40|51)\])} $line]} {
+            puts $line
+        }
+    }
+    close $report
+}

@@ -151,7 +151,12 @@ switch $step {
         report_hold "egress before"
         remove_fillers
         routes_for_callback
-        # One delay cell at a time ahead of each failing pad, up to two
+        # Delay cells are placed by script rather than by repair_timing. The
+        # egress paths end on the forwarded tx_clk, whose latency is only
+        # right with one corner loaded, and the resizer can crash where a
+        # clock is the data. One cell at a time goes ahead of each failing
+        # pad, up to two, which the slow corner's output setup slack of
+        # about 2.3 ns (sign-off, run 06) can carry.
         set inserted 0
         for {set round 1} {$round <= $egress_max_cells} {incr round} {
             set failing 0

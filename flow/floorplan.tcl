@@ -79,8 +79,9 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 source flow/pads.tcl
 source flow/macros.tcl
 
-# Rows under the macros and their halos are removed
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut to the narrow channel halo, so that the key pairs' channels
+# keep theirs; the hard halos keep cells out of the rest.
+cut_rows -halo_width_x $channel_halo -halo_width_y $channel_halo
 
 report_design_area
 save_stage floorplan

@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 set_estimates
 file mkdir $build_dir/grt
 
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
 # -----------------------------------------------------------------------------
 # Layers and capacity
 # -----------------------------------------------------------------------------
@@ -28,16 +30,34 @@ global_route -congestion_iterations 30 \
     -verbose
 
 # -----------------------------------------------------------------------------
-# Timing on routed estimates
+# Repair on routed estimates
 # -----------------------------------------------------------------------------
-# Repair is not run here: on this database the resizer's own incremental
-# routing stops with an edge usage of 65535 (GRT-0229, an underflow), from
-# repair_design as from global_route -end_incremental. Timing must therefore
-# reach this stage with margin from the clock-tree stage.
+# Setup reads about 0.6 ns worse on these estimates than after the tree. The
+# resizer reroutes the nets it changes; legalization follows, and the nets
+# of the cells that moved are routed again. repair_design is left out here:
+# it legalized the whole chip after every few nets and had not ended
+# after 15 minutes.
 estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max
+report_tns -max
+
+# A second pass takes up what legalization and rerouting of the first
+# cost (-0.01 ns after one pass on the run 06 tree).
+set_placement_padding -global -left 1 -right 1
+foreach pass {1 2} {
+    repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_$pass.rpt
+    estimate_parasitics -global_routing
+}
+
+puts "grt: after repair"
 report_worst_slack -max
 report_tns -max
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # -----------------------------------------------------------------------------
 # Antennas

@@ -6,6 +6,7 @@
 # is turned by 90 degrees: its Metal4 supply pins would then lie along the
 # Metal5 straps that must cross them.
 set macro_halo   40.0
+set channel_halo 10.0
 set pair_channel 120.0
 
 proc sram_size {name} {
@@ -79,22 +80,37 @@ put_sram $setup [expr {$core_x1 - $setup_width - 0.01}] [expr {($core_y0 + $core
 # -----------------------------------------------------------------------------
 # Halos and channel blockages
 # -----------------------------------------------------------------------------
-# Hard halos keep cells off the pin edges; the middle of each face-to-face
-# channel takes only a light placement density.
+# Hard halos keep cells off the macro edges and leave the pin edges facing
+# logic room for their routes: with 10 um all round, global routing
+# overflowed below u_fresh. The pin edges of the key pairs face each other
+# across a channel that the soft blockage keeps free of logic, so their halo
+# is narrow enough for a buffer to sit within reach of every read-data pin
+# (behind 40 um, u_key1 and u_hkey1 drove up to 245.6 fF against 64 fF).
+# Repair buffers may still be legalized inside the soft blockage.
 set block [ord::get_db_block]
+set key_srams [list $key0 $key1 $hkey0 $hkey1]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set halo [expr {int($macro_halo * 1000)}]
+    set below $halo
+    set above $halo
+    if {[$inst getName] in $key_srams} {
+        if {[$inst getOrient] eq "R0"} {
+            set below [expr {int($channel_halo * 1000)}]
+        } else {
+            set above [expr {int($channel_halo * 1000)}]
+        }
+    }
     odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $halo, int($core_x0 * 1000))}] [expr {max([$box yMin] - $halo, int($core_y0 * 1000))}] \
-        [expr {min([$box xMax] + $halo, int($core_x1 * 1000))}] [expr {min([$box yMax] + $halo, int($core_y1 * 1000))}]
+        [expr {max([$box xMin] - $halo, int($core_x0 * 1000))}] [expr {max([$box yMin] - $below, int($core_y0 * 1000))}] \
+        [expr {min([$box xMax] + $halo, int($core_x1 * 1000))}] [expr {min([$box yMax] + $above, int($core_y1 * 1000))}]
 }
 
 foreach {lower upper} [list $key1 $key0 $hkey0 $hkey1] {
     set low_box  [[$block findInst $lower] getBBox]
     set high_box [[$block findInst $upper] getBBox]
-    set halo [expr {int($macro_halo * 1000)}]
+    set halo [expr {int($channel_halo * 1000)}]
     set channel [odb::dbBlockage_create $block \
         [$low_box xMin] [expr {[$low_box yMax] + $halo}] \
         [$low_box xMax] [expr {[$high_box yMin] - $halo}]]

@@ -22,7 +22,7 @@ set rows    [expr {int(ceil(($core_y1 - $core_y0) / 180.0))}]
 set pitch_x [expr {($core_x1 - $core_x0) / $columns}]
 set pitch_y [expr {($core_y1 - $core_y0) / $rows}]
 
-# Keep-outs: every macro with its 40 um halo, and every hard placement
+# Keep-outs: every macro with a 40 um margin, and every hard placement
 # blockage. Soft blockages hold logic in the channels between SRAMs, so
 # groups may sit there. A group keeps 10 um clear of keep-outs and the core
 # edge.

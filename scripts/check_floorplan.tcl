@@ -69,8 +69,10 @@ set macro_plan {
     u_core.u_fbuf1. MX south east
     u_core.u_setup. R0 {}    east
 }
-set tolerance 1000
-set halo      [expr {int($::env(MACRO_HALO) * 1000)}]
+set tolerance    1000
+set halo         [expr {int($::env(MACRO_HALO) * 1000)}]
+set channel_halo [expr {int($::env(CHANNEL_HALO) * 1000)}]
+set key_prefixes {u_core.u_key0. u_core.u_key1. u_core.u_hkey0. u_core.u_hkey1.}
 set macro_boxes {}
 foreach {prefix orientation vertical horizontal} $macro_plan {
     set found {}
@@ -85,7 +87,18 @@ foreach {prefix orientation vertical horizontal} $macro_plan {
     }
     set inst [lindex $found 0]
     set box [$inst getBBox]
-    lappend macro_boxes $box
+
+    # The key pairs' pin edges face their channel with the narrow halo
+    set below $halo
+    set above $halo
+    if {$prefix in $key_prefixes} {
+        if {$orientation eq "R0"} {
+            set below $channel_halo
+        } else {
+            set above $channel_halo
+        }
+    }
+    lappend macro_boxes [list $box $below $above]
     if {[$inst getOrient] ne $orientation} {
         miss "$prefix orientation [$inst getOrient], planned $orientation"
     }
@@ -102,15 +115,28 @@ foreach {prefix orientation vertical horizontal} $macro_plan {
     }
 }
 
+# The flow's halos must be the ones checked
+set macro_file [open flow/macros.tcl]
+set macro_text [read $macro_file]
+close $macro_file
+foreach {variable limit} {macro_halo MACRO_HALO channel_halo CHANNEL_HALO} {
+    if {![regexp -line "^set $variable\\s+(\\S+)" $macro_text -> flow_halo]} {
+        miss "flow/macros.tcl sets no $variable"
+    } elseif {abs($flow_halo - $::env($limit)) > 0.001} {
+        miss "flow/macros.tcl $variable $flow_halo um, checked against $::env($limit) um"
+    }
+}
+
 # No standard cell may start inside a macro's halo
 set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore]} continue
     set cell [$inst getBBox]
-    foreach box $macro_boxes {
+    foreach item $macro_boxes {
+        lassign $item box below above
         if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
-            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+            [$cell yMax] > [$box yMin] - $below && [$cell yMin] < [$box yMax] + $above} {
             incr intruders
             if {$intruders <= 5} {
                 puts "  [$inst getName] inside a macro halo"
