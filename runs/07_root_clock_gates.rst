@@ -37,7 +37,11 @@ side gained the idle and pending flags that the enable needs. The pointer
 synchronizers of the frame buffer's write side moved to a clock input of
 their own on the ungated ``core_clk``. Three assertions check that no word
 or command reaches a unit, and no unit is busy, while the gates are closed.
-The specification's clock gating section describes the scheme.
+The specification's clock gating section describes the scheme. The SDCs
+are unchanged, because the existing case analysis on ``test_mode`` already
+opens the root gates in ``shift`` and leaves their enables to the register in
+``func`` and ``mbist``, where the timer takes the gating checks from the
+gates' Liberty.
 
 Results
 =======
@@ -155,7 +159,10 @@ it. The run therefore used a local change. A subtree whose head lies above
 another subtree's head takes its chains on its own sinks' nets behind the
 gate, or none where the head is on the ungated tree. The rounds then settled
 at 4.41 and 4.38 ns. The change belongs in the flow, and the extra balance
-and hold buffers cost 5.4 mW of clock power at full load. Against run 06's
+and hold buffers cost 5.4 mW of clock power at full load. A second trial
+that left those subtrees without chains at all (``build/h_rtl/expB``) placed
+1,746 balance buffers but closed neither setup nor hold at the clock tree
+(-0.09 ns and -0.99 ns). Against run 06's
 full-load power the idle ratio would be 9.1%.
 
 Not run
