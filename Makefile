@@ -143,15 +143,7 @@ eco_hold:  $(BUILD)/eco_hold/aytos.odb
 # -----------------------------------------------------------------------------
 # Hand-off views: netlist, SDC, abstract LEF, and Liberty and SPEF per corner
 # -----------------------------------------------------------------------------
-VIEW_CORNERS = slow typ fast
-
-$(BUILD)/views/aytos.lef: $(BUILD)/$(FINAL_STAGE)/aytos.odb flow/views.tcl
-	mkdir -p $(BUILD)/views
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$$corner openroad -exit flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
-	done
-
-views: $(BUILD)/views/aytos.lef $(BUILD)/gds/aytos.gds
+views: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/gds/aytos.gds
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -205,7 +197,9 @@ PROJECT_CHECKS = check-floorplan check-floorplan-fault check-final-clock-gating 
                  check-utilization check-utilization-fault check-spares check-spares-fault \
                  check-tm2 check-tm2-fault check-current check-current-fault \
                  check-scan-shift check-scan-shift-fault check-idle-power check-idle-power-fault \
-                 check-xreset check-xreset-fault
+                 check-xreset check-xreset-fault check-top-layer check-top-layer-fault \
+                 check-pad-supplies check-pad-supplies-fault check-antenna-strict check-antenna-strict-fault \
+                 check-handoff-fault check-scan-vectors check-scan-vectors-fault
 
 .PHONY: signoff check-final-clock-gating
 
@@ -216,6 +210,7 @@ check-final-clock-gating: $(BUILD)/$(FINAL_STAGE)/aytos.odb
 signoff: views
 	status=0; \
 	signoff run signoff/aytos.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory handoff || { echo "MISS handoff"; status=1; }; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check IR_DIR=$(SIGNOFF_OUT)/ir || { echo "MISS $$check"; status=1; }; \
 	done; \
@@ -226,3 +221,6 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/power.mk
 include flow/gds.mk
+include flow/handoff.mk
+include scripts/layers.mk
+include scripts/antenna.mk
