@@ -38,11 +38,19 @@ FEOL_PITCH   = 5.0
 FEOL_SPACE   = 1.1     # AFil.c, GFil.d, GFil.e, GFil.f
 PWELL_SPACE  = 1.5     # AFil.i
 
-# Metal squares (side, pitch), largest first. Metal1 keeps the rule spacing
-# to reach its density between the cell rails, the routing layers keep 1 um.
-METAL_SQUARES = [(3.5, 5.0), (1.5, 2.2), (1.0, 1.6)]
-METAL_SPACE   = {"Metal1": 0.42, "Metal2": 1.0, "Metal3": 1.0, "Metal4": 1.0, "Metal5": 1.0}
-METAL_TRANS   = 1.0    # MFil.d
+# Metal shapes (width, height) on a vertical layer, largest first; the
+# horizontal layers take them turned. Each pass fills what the passes before
+# it left, at an origin chosen for each free polygon. The first shape keeps
+# 1.5 um apart, which holds open areas near 50% against MFil.k and Mn.k.
+METAL_SHAPES     = [(3.5, 3.5), (2.0, 4.4), (1.0, 4.4), (1.0, 2.0), (1.0, 1.0)]
+METAL_OPEN_SPACE = 1.5
+METAL_FILL_SPACE = 0.6     # MFil.b in the kit's rule table
+METAL_SPACE      = 0.47    # MFil.c 0.42
+METAL_TRANS      = 1.0     # MFil.d
+METAL_VERTICAL   = ("Metal2", "Metal4")
+FILLED_METALS    = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+METAL_TILE       = 200.0
+GRID             = 0.005
 
 # TopMetal rectangles (width, height, pitch x, pitch y), largest first
 TOP_RECTANGLES = [(5.0, 10.0, 8.05, 13.05), (5.0, 5.0, 8.05, 8.05)]
@@ -67,17 +75,23 @@ def fill_chip(layout, top, die_box, step):
         region.merged_semantics = False
         return region
 
+    # The DEF reader names its layers and the kit's GDS does not, so one
+    # layer number and datatype can have two indexes: both are read.
     def shapes(name, near=None, depth=0):
-        info = LAYERS.get(name, (METALS.get(name), 0))
-        index = layout.find_layer(*info)
-        if index is None:
-            return pya.Region()
-        if near is None:
-            iterator = top.begin_shapes_rec(index)
-        else:
-            iterator = pya.RecursiveShapeIterator(layout, top, index, near, False)
-        iterator.min_depth = depth
-        return copied(iterator)
+        info = name if isinstance(name, tuple) else LAYERS.get(name, (METALS.get(name), 0))
+        region = pya.Region()
+        region.merged_semantics = False
+        for index in layout.layer_indexes():
+            found = layout.get_info(index)
+            if (found.layer, found.datatype) != info:
+                continue
+            if near is None:
+                iterator = top.begin_shapes_rec(index)
+            else:
+                iterator = pya.RecursiveShapeIterator(layout, top, index, near, False)
+            iterator.min_depth = depth
+            region.insert(iterator)
+        return region
 
     # Every grid position whose probe box (the fill shape grown by its
     # spacing) lies inside the allowed area and touches no blocking shape.
@@ -150,36 +164,79 @@ def fill_chip(layout, top, die_box, step):
     # -------------------------------------------------------------------------
     # Metal1 to Metal5
     # -------------------------------------------------------------------------
-    # The SRAM macros own their Metal1 to Metal4, which are left unfilled.
-    for name, space in METAL_SPACE.items():
+    # The SRAM macros own their Metal1 to Metal4 at 36 to 47% density, which
+    # are left unfilled. The die is filled in tiles, each shrunk by half the
+    # fill spacing so that fill of neighbouring tiles keeps it too.
+    fill_layer = layout.layer(251, 0)
+    grid = units(GRID)
+    tile = units(METAL_TILE)
+    for name in FILLED_METALS:
         layer = METALS[name]
         allowed = inside - pads.sized(units(3.0))
         if name != "Metal5":
-            allowed -= srams.sized(units(space + GUARD))
-        near = allowed.sized(units(2.0))
-        blocked = [shapes(name, near), shapes("NoMetFiller", near),
-                   shapes("TRANS", near).sized(units(METAL_TRANS - space))]
-        for datatype in (23, 24):
-            index = layout.find_layer(layer, datatype)
-            if index is not None:
-                blocked.append(copied(top.begin_shapes_rec(index)))
+            allowed -= srams.sized(units(METAL_SPACE))
 
-        container = layout.create_cell(f"aytos_fill_{name.lower()}")
-        top.insert(pya.CellInstArray(container.cell_index(), pya.Trans()))
+        shape_cells = []
+        for width, height in METAL_SHAPES:
+            if name not in METAL_VERTICAL:
+                width, height = height, width
+            space = METAL_OPEN_SPACE if not shape_cells else METAL_FILL_SPACE
+            cell = layout.create_cell(f"aytos_fill_shape{len(shape_cells)}")
+            shape = box((0, 0, width, height))
+            cell.shapes(fill_layer).insert(shape)
+            shape_cells.append((cell, shape, pya.Vector(units(width + space), 0),
+                                pya.Vector(0, units(height + space))))
+        fill_space = units(METAL_FILL_SPACE)
+
         placed = pya.Region()
         placed.merged_semantics = False
-        for side, pitch in METAL_SQUARES:
-            fill_box = box((0, 0, side, side))
-            probe = fill_box.enlarged(units(space + GUARD), units(space + GUARD))
-            # Squares of the earlier passes are kept at the fill spacing.
-            earlier = placed.sized(units(pitch - side - space - GUARD))
-            earlier.merged_semantics = False
-            found = positions(allowed, probe, pitch, pitch, blocked + [earlier])
-            # Probes overlap at this pitch: sized one by one, never merged
-            found.merged_semantics = False
-            placed += found.sized(-units(space + GUARD))
+        snapped = dropped = 0
+        for left in range(die_box.left, die_box.right, tile):
+            for bottom in range(die_box.bottom, die_box.top, tile):
+                tile_box = pya.Box(left, bottom, min(left + tile, die_box.right), min(bottom + tile, die_box.top))
+                free = allowed & pya.Region(tile_box.enlarged(-fill_space // 2, -fill_space // 2))
+                if free.is_empty():
+                    continue
+                near = tile_box.enlarged(units(2.0), units(2.0))
+                blocked = shapes(name, near) + shapes("NoMetFiller", near)
+                for datatype in (23, 24):
+                    blocked += shapes((layer, datatype), near)
+                free -= blocked.sized(units(METAL_SPACE))
+                free -= shapes("TRANS", near).sized(units(METAL_TRANS + GUARD))
+                for cell, shape, row_step, column_step in shape_cells:
+                    if free.is_empty():
+                        break
+                    grid_cell = layout.create_cell("aytos_fill_grid")
+                    grid_cell.fill_region(free, cell.cell_index(), shape, row_step, column_step, None,
+                                          None, pya.Vector(), None)
+                    found = pya.Region()
+                    for polygon in copied(grid_cell.begin_shapes_rec(fill_layer)).each():
+                        found_box = polygon.bbox()
+                        # Origins are chosen per polygon; a fill off the kit's
+                        # 5 nm grid moves down onto it, within the guard.
+                        shift = pya.Vector(found_box.left % grid, found_box.bottom % grid)
+                        if shift != pya.Vector():
+                            found_box = found_box.moved(-shift)
+                            snapped += 1
+                        found.insert(found_box)
+                    layout.delete_cell(grid_cell.cell_index())
+                    # Polygons filled on their own origins can leave two
+                    # shapes of one pass closer than the fill spacing: both go.
+                    close = found.space_check(fill_space).polygons(1)
+                    if not close.is_empty():
+                        kept = found.not_interacting(close)
+                        dropped += found.count() - kept.count()
+                        found = kept
+                    placed += found
+                    free -= found.sized(fill_space)
+
+        for cell, _, _, _ in shape_cells:
+            layout.delete_cell(cell.cell_index())
+        container = layout.create_cell(f"aytos_fill_{name.lower()}")
+        top.insert(pya.CellInstArray(container.cell_index(), pya.Trans()))
         container.shapes(layout.layer(layer, 22)).insert(placed)
-        step(f"{name} fill, {placed.count()} squares")
+        step(f"{name} fill, {placed.count()} shapes ({snapped} moved onto the grid, {dropped} too close dropped)")
+    layout.delete_layer(fill_layer)
 
     # -------------------------------------------------------------------------
     # TopMetal1 and TopMetal2
@@ -213,10 +270,12 @@ def fill_chip(layout, top, die_box, step):
 
 
 # -----------------------------------------------------------------------------
-# Global density
+# Density
 # -----------------------------------------------------------------------------
 # The kit's density deck measures drawn plus filler, less slits, over the
-# die. Its 800 um window rules are left to the deck.
+# die, and on Metal1 to Metal5 also in 800 um windows on a 400 um step. Where
+# the steps stop short of the die's right or top edge, one more column or row
+# of windows ends on that edge.
 DENSITY_LIMITS = {
     "Activ":     (1,   0.35, 0.55),
     "GatPoly":   (5,   0.15, 1.00),
@@ -228,31 +287,98 @@ DENSITY_LIMITS = {
     "TopMetal1": (126, 0.25, 0.70),
     "TopMetal2": (134, 0.25, 0.70),
 }
+WINDOW        = 800.0
+WINDOW_STEP   = 400.0
+WINDOW_LIMITS = (0.25, 0.75)    # MFil.h, MFil.k
+WINDOW_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+
+
+def window_starts(low, high, size, step):
+    starts = list(range(low, high - size + 1, step)) or [low]
+    if starts[-1] + size < high:
+        starts.append(high - size)
+    return starts
 
 
 def report_density(layout, top, die_box):
-    store = pya.DeepShapeStore()
+    dbu = layout.dbu
+    size = int(round(WINDOW / dbu))
+    step = int(round(WINDOW_STEP / dbu))
+    starts_x = window_starts(die_box.left, die_box.right, size, step)
+    starts_y = window_starts(die_box.bottom, die_box.top, size, step)
+
+    # Tiles cut at every window edge, so that a window is a sum of tiles
+    cuts_x = sorted({die_box.left, die_box.right} | set(starts_x) | {x + size for x in starts_x})
+    cuts_y = sorted({die_box.bottom, die_box.top} | set(starts_y) | {y + size for y in starts_y})
+
+    def indexes(layer, datatype):
+        return [index for index in layout.layer_indexes()
+                if (layout.get_info(index).layer, layout.get_info(index).datatype) == (layer, datatype)]
+
+    def area(index_list, clip, minus=()):
+        region = pya.Region()
+        for index in index_list:
+            region.insert(pya.RecursiveShapeIterator(layout, top, index, clip, False))
+        if minus:
+            cut = pya.Region()
+            for index in minus:
+                cut.insert(pya.RecursiveShapeIterator(layout, top, index, clip, False))
+            region -= cut
+        return (region & pya.Region(clip)).area()
+
     failures = []
-    print(f"{'layer':<10} {'drawn':>7} {'fill':>7} {'total':>7}  limits")
+    rows = []
     for name, (layer, low, high) in DENSITY_LIMITS.items():
-        drawn = pya.Region()
-        for datatype in ((0, 20) if layer == 1 else (0,)):
-            index = layout.find_layer(layer, datatype)
-            if index is not None:
-                drawn += pya.Region(top.begin_shapes_rec(index), store)
-        slit = layout.find_layer(layer, 24)
-        if slit is not None:
-            drawn -= pya.Region(top.begin_shapes_rec(slit), store)
-        filler = pya.Region()
-        index = layout.find_layer(layer, 22)
-        if index is not None:
-            filler = pya.Region(top.begin_shapes_rec(index))
-            filler.merged_semantics = False
-        drawn_part = drawn.area() / die_box.area()
-        fill_part = filler.area() / die_box.area()
-        total = drawn_part + fill_part
+        drawn = indexes(layer, 0) + (indexes(layer, 20) if layer == 1 else [])
+        filler = indexes(layer, 22)
+        slit = indexes(layer, 24)
+        tiles = {}
+        drawn_area = 0
+        for left, right in zip(cuts_x, cuts_x[1:]):
+            for bottom, top_edge in zip(cuts_y, cuts_y[1:]):
+                clip = pya.Box(left, bottom, right, top_edge)
+                tiles[(left, bottom)] = area(drawn + filler, clip, slit)
+                drawn_area += area(drawn, clip, slit)
+        total = sum(tiles.values()) / die_box.area()
+        drawn_part = drawn_area / die_box.area()
         verdict = "ok" if low <= total <= high else "FAIL"
         if verdict != "ok":
             failures.append(name)
-        print(f"{name:<10} {drawn_part:7.1%} {fill_part:7.1%} {total:7.1%}  {low:.0%}..{high:.0%} {verdict}")
+
+        worst = ""
+        if name in WINDOW_LAYERS:
+            windows = []
+            for x in starts_x:
+                for y in starts_y:
+                    covered = sum(value for (left, bottom), value in tiles.items()
+                                  if x <= left < x + size and y <= bottom < y + size)
+                    windows.append((covered / (size * size), x * dbu, y * dbu))
+            lowest, highest = min(windows), max(windows)
+            below = sum(1 for ratio, _, _ in windows if ratio < WINDOW_LIMITS[0])
+            above = sum(1 for ratio, _, _ in windows if ratio > WINDOW_LIMITS[1])
+            if below or above:
+                failures.append(f"{name} windows")
+            worst = (f"{lowest[0]:6.1%} at ({lowest[1]:.0f}, {lowest[2]:.0f}), "
+                     f"{highest[0]:6.1%} at ({highest[1]:.0f}, {highest[2]:.0f}); "
+                     f"{below} below {WINDOW_LIMITS[0]:.0%}, {above} above {WINDOW_LIMITS[1]:.0%} "
+                     f"of {len(windows)}")
+        rows.append((name, drawn_part, total - drawn_part, total, f"{low:.0%}..{high:.0%} {verdict}", worst))
+
+    print(f"{'layer':<10} {'drawn':>7} {'fill':>7} {'total':>7}  {'global limits':<15} 800 um windows: lowest, highest")
+    for name, drawn_part, fill_part, total, limits, worst in rows:
+        print(f"{name:<10} {drawn_part:7.1%} {fill_part:7.1%} {total:7.1%}  {limits:<15} {worst}")
     return failures
+
+
+# Density of a finished GDS on its own:
+# klayout -zz -r flow/fill.py -rd gds_file=GDS
+if __name__ == "__main__" and "gds_file" in globals():
+    import sys
+
+    chip = pya.Layout()
+    chip.read(gds_file)  # noqa: F821
+    chip_top = chip.top_cell()
+    print(f"density of {gds_file}, top cell {chip_top.name}")  # noqa: F821
+    failed = report_density(chip, chip_top, chip_top.bbox())
+    print(f"density: {'FAIL ' + ', '.join(failed) if failed else 'pass'}")
+    sys.exit(1 if failed else 0)

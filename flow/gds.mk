@@ -7,7 +7,7 @@
 
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: gds gds-picture
+.PHONY: gds gds-picture gds-density
 
 $(BUILD)/stamps/gds: FORCE
 	@$(STAMP) $@ $(BUILD)/$(FINAL_STAGE)/aytos.def flow/gds.py flow/fill.py
@@ -29,3 +29,9 @@ $(BUILD)/gds/aytos.png: $(BUILD)/gds/aytos.gds flow/gds_picture.py
 	    || (tail -20 $(BUILD)/gds/picture.log; false)
 
 gds-picture: $(BUILD)/gds/aytos.png
+
+# Density by layer and by 800 um window, as the kit's density deck takes it
+gds-density: $(BUILD)/gds/aytos.gds
+	HOME=$(abspath $(BUILD)/gds/home) klayout -zz -r flow/fill.py -rd gds_file=$< \
+	    > $(BUILD)/gds/density.log 2>&1 || (tail -20 $(BUILD)/gds/density.log; false)
+	grep -v "^Warning" $(BUILD)/gds/density.log

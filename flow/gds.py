@@ -138,9 +138,12 @@ die_box = pya.Box(*[int(value) for value in die.groups()])
 # -----------------------------------------------------------------------------
 # Bond pads
 # -----------------------------------------------------------------------------
-# The kit's pad cells end at their outer edge with the pad pin, so a 70 um
-# square bond pad is centred 35 um outside that edge, in the 140 um between
-# the pad row and the die edge. Its metal stack abuts the pad pin.
+# The kit's pad cells end at their outer edge with a 70 x 3 um pad pin on
+# Metal3 to TopMetal2, 4 um short of the cell's IOVSS bus. A pad abutting
+# the pin would leave 3 um of exit metal against Pad.fR's 7 um, so the 70 um
+# square bond pad sits 7 um out, centred 42 um outside the cell edge, and a
+# 70 x 7 um strip on each of the pin's layers joins it to the pin. The pad
+# still keeps 26.6 um from the seal ring (Pad.dR 25).
 library = pya.Library.library_by_name("SG13_dev")
 if library is None:
     fail("kit PCell library SG13_dev not loaded (run with klayout -n sg13g2)")
@@ -151,14 +154,30 @@ bond_cell = layout.cell(layout.convert_cell_to_static(bond_variant))
 bond_cell.name = "aytos_bondpad_70"
 layout.delete_cell(bond_variant)
 
-bond_offset = pya.Vector(40000, -35000)
+EXIT_LENGTH = 7000
+bond_offset = pya.Vector(40000, -35000 - EXIT_LENGTH)
+exit_box = pya.Box(5000, -EXIT_LENGTH, 75000, 0)
+pad_layers = [(30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
+exit_layers = []
+for number, datatype in pad_layers:
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        index = layout.layer(number, datatype)
+    exit_layers.append(index)
+    drawn = [found for found in layout.layer_indexes()
+             if (layout.get_info(found).layer, layout.get_info(found).datatype) == (number, datatype)]
+    if all(bond_cell.bbox_per_layer(found).empty() for found in drawn):
+        fail(f"bond pad has no shape on {number}/{datatype}")
+
 pads = 0
 for instance in list(top.each_inst()):
     if layout.cell(instance.cell_index).name.startswith("sg13g2_IOPad"):
         centre = instance.trans * (pya.Point() + bond_offset)
         top.insert(pya.CellInstArray(bond_cell.cell_index(), pya.Trans(centre - pya.Point())))
+        for index in exit_layers:
+            top.shapes(index).insert(exit_box.transformed(instance.trans))
         pads += 1
-step(f"{pads} bond pads")
+step(f"{pads} bond pads, each with {EXIT_LENGTH / 1000:.0f} um of exit metal on {len(exit_layers)} layers")
 
 # -----------------------------------------------------------------------------
 # Seal ring
