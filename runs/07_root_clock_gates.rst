@@ -172,7 +172,8 @@ Routing, the ECO stages, the final layout's power with extracted parasitics,
 and the sign-off checks that need them (``slack``, ``clocks``,
 ``electrical``, ``power``, ``ir``, and ``sdc``, ``constrained`` and
 ``exceptions`` on the routed database, which stopped with no routed net at
-the clock tree) were not run, and neither was ``gatesim``. The idle ratio
+the clock tree) were not run. ``gatesim`` passed 18 of 18 items on the
+synthesized and the clock-tree netlists (``-D stage=cts``). The idle ratio
 at the clock tree leaves the routed tree's extra clock power unmeasured. No
 bench test yet fails when the enable is stuck at 1, which changes power
 alone, and no mutant fell in the new enable logic.
