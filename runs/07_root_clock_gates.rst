@@ -103,17 +103,21 @@ The function checks passed on the RTL of commit db9d58e (``signoff run
 frame_cycles 55``, coverage 99.895% of lines and 99.642% of branches,
 mutants 86.7% (26 of 30) and 80% (16 of 20), and the planted fault caught by
 ``a_verdict_in_time``, the tag-to-freshness-write assertion, which held in
-every other run. Each of the three new assertions failed on a planted copy
+every other run. Two of the three new assertions failed on planted copies
 of the RTL, with the ring request left out of the enable
 (``a_command_clocked`` in ``+test=commands``) and with the busy units left
-out (``a_word_clocked`` in ``+test=workload``).
+out (``a_word_clocked`` in ``+test=workload``). The third,
+``a_units_clocked``, failed in ``+test=resets`` and ``+test=xcheck`` until it
+was told that a port reset clears the frame buffer's idle flag without a
+clock.
 
 On the clock-tree netlist, the power flow's gate-level workload run passed
 (384 frames sent and checked, ``FIGURE frame_cycles 55``), ``make
 check-scan-shift`` shifted all four chains (3,052 / 3,051 / 1,198 / 326
 flops, 0 errors), so the root gates' test enable opens them in shift, and
 ``make check-xreset`` found no control output unknown after reset on the RTL
-and on that netlist.
+and on that netlist. ``gatesim`` passed 18 of 18 items on the synthesized and
+the clock-tree netlists (``-D stage=cts``).
 
 The layout figures are given in the table.
 
@@ -159,11 +163,11 @@ it. The run therefore used a local change. A subtree whose head lies above
 another subtree's head takes its chains on its own sinks' nets behind the
 gate, or none where the head is on the ungated tree. The rounds then settled
 at 4.41 and 4.38 ns. The change belongs in the flow, and the extra balance
-and hold buffers cost 5.4 mW of clock power at full load. A second trial
-that left those subtrees without chains at all (``build/h_rtl/expB``) placed
-1,746 balance buffers but closed neither setup nor hold at the clock tree
-(-0.09 ns and -0.99 ns). Against run 06's
-full-load power the idle ratio would be 9.1%.
+and hold buffers cost 5.4 mW of clock power at full load. Against the
+37.03 mW full load of run 06's clock tree the idle ratio would be 9.1%. A
+second trial that left those subtrees without chains at all
+(``build/h_rtl/expB``) placed 1,746 balance buffers but closed neither setup
+nor hold at the clock tree (-0.09 ns and -0.99 ns).
 
 Not run
 =======
@@ -172,8 +176,7 @@ Routing, the ECO stages, the final layout's power with extracted parasitics,
 and the sign-off checks that need them (``slack``, ``clocks``,
 ``electrical``, ``power``, ``ir``, and ``sdc``, ``constrained`` and
 ``exceptions`` on the routed database, which stopped with no routed net at
-the clock tree) were not run. ``gatesim`` passed 18 of 18 items on the
-synthesized and the clock-tree netlists (``-D stage=cts``). The idle ratio
+the clock tree) were not run. The idle ratio
 at the clock tree leaves the routed tree's extra clock power unmeasured. No
 bench test yet fails when the enable is stuck at 1, which changes power
 alone, and no mutant fell in the new enable logic.
