@@ -234,6 +234,10 @@ not joined to the ring".
   ``build/aytos`` still lacks them and ``check-pad-supplies`` fails on it
   (8 of 10 pads). The next full pass carries them.
 - No GDS was merged with the straps, so DRC and LVS have not seen them.
+  Sign-off's ``grid`` (11 of 11) and ``routing`` checks on
+  ``build/h_ir/padfix`` passed (``build/signoff/h_ir-layout``, commit
+  bfb47eb): 0 router violations with the fixed wires included, 0 shorts,
+  0 opens, and only the listed ``top_layer`` item open.
 - The drop was judged at the typical corner only, which is sign-off's
   default for ``ir``. The pad cells' own resistance from bond pad to
   core-side pin is not modelled.
