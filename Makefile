@@ -51,7 +51,7 @@ $(BUILD)/scan/aytos.odb: $(BUILD)/floorplan/aytos.odb $(BUILD)/stamps/scan
 	openroad -exit flow/scan.tcl > $(BUILD)/scan.log 2>&1 || (tail -20 $(BUILD)/scan.log; false)
 
 $(BUILD)/stamps/pdn: FORCE
-	@$(STAMP) $@ $(BUILD)/scan/aytos.odb flow/common.tcl flow/pdn.tcl
+	@$(STAMP) $@ $(BUILD)/scan/aytos.odb flow/common.tcl flow/pdn.tcl flow/pad_straps.py
 
 $(BUILD)/pdn/aytos.odb: $(BUILD)/scan/aytos.odb $(BUILD)/stamps/pdn
 	openroad -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
