@@ -92,6 +92,25 @@ shared ``core_clk`` tree       2.464        0.000        1.083        0.000
 logic and spare flops          0.000        0.310        0.000        0.147
 =============================  ===========  ===========  ===========  ===========
 
+At full load the registers and logic of each unit stay within 0.12 mW of
+run 06, and the clock trees behind the root gates grow. Their power, tree
+and gates in mW, is given in the table for the units that changed.
+
+=======================  ===========  ==========
+Unit                     Load before  Load after
+=======================  ===========  ==========
+parser                   1.054        2.488
+context                  0.160        1.544
+crypt, AES, GHASH        2.551        3.272
+verdict                  0.140        1.059
+frame buffer write side  0.335        0.827
+BIST                     0.043        0.509
+=======================  ===========  ==========
+
+The growth comes from the balance chains behind the root gates, and for the
+BIST and the context also from subtrees that run whenever frames flow,
+because all root gates share one enable.
+
 What remains idle is the top of the ``core_clk`` tree and its balance chain
 ahead of the free registers, the ``rx_clk`` side (ingress capture and FIFO
 write side, egress, the frame buffer SRAMs' port B), and ``ring_clk``.
