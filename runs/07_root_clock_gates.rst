@@ -108,8 +108,8 @@ BIST                     0.043        0.509
 =======================  ===========  ==========
 
 The growth comes from the balance chains behind the root gates, and for the
-BIST and the context also from subtrees that run whenever frames flow,
-because all root gates share one enable.
+BIST also from its subtree, which now runs whenever frames flow because all
+root gates share one enable.
 
 What remains idle is the top of the ``core_clk`` tree and its balance chain
 ahead of the free registers, the ``rx_clk`` side (ingress capture and FIFO
