@@ -153,8 +153,7 @@ reason = "scan chains are stitched in the layout flow, and the inferred clock ga
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_context.key_load_aborted_q", "u_core.u_context.ready_q", "u_core.u_fbuf.free_gray_q",
-          "u_core.u_fbuf.u_desc_fifo.rd_gray_q", "u_core.u_fbuf.u_desc_fifo.wr_bin_q[2]",
-          "u_core.u_fbuf.u_desc_fifo.wr_gray_q", "u_core.u_ingress.u_fifo.rd_gray_q",
+          "u_core.u_fbuf.u_desc_fifo.rd_gray_q", "u_core.u_fbuf.u_desc_fifo.wr_gray_q", "u_core.u_ingress.u_fifo.rd_gray_q",
           "u_core.u_ingress.u_fifo.wr_gray_q", "u_core.u_mbist.fail_q", "u_core.u_mbist.pass_q",
           "u_core.u_mbist.running_q", "u_core.u_ring.request_q", "u_core.u_ring.u_core_side.acknowledge_q",
           "u_core.u_ring.u_core_side.bist_done_q"]
