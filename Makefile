@@ -164,7 +164,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 FLOORPLAN_LIMITS = UTILIZATION_LOW=0.45 UTILIZATION_HIGH=0.58 MACRO_HALO=40
 
-.PHONY: check-floorplan check-floorplan-fault check-clock-gating early bench ci
+.PHONY: check-floorplan check-floorplan-fault check-clock-gating check-clock-gating-fault early bench ci
 
 check-floorplan: $(BUILD)/place/aytos.odb
 	CHECK_DB=$< $(FLOORPLAN_LIMITS) openroad -exit scripts/check_floorplan.tcl
@@ -181,13 +181,23 @@ check-floorplan-fault: $(BUILD)/place/aytos.odb
 check-clock-gating: $(BUILD)/place/aytos.odb
 	CHECK_DB=$< openroad -exit scripts/check_clock_gating.tcl
 
+# The check must fail on a layout whose clock gates are all bypassed
+check-clock-gating-fault: $(BUILD)/place/aytos.odb
+	mkdir -p $(BUILD)/fault
+	FAULT_DB_IN=$< FAULT_DB_OUT=$(BUILD)/fault/bypassed_gates.odb FAULT_MATCH='*' \
+	    openroad -exit tests/cases/bypass_clock_gates.tcl > $(BUILD)/fault/bypass.log 2>&1
+	if CHECK_DB=$(BUILD)/fault/bypassed_gates.odb openroad -exit scripts/check_clock_gating.tcl \
+	    > $(BUILD)/fault/gating.log 2>&1; then echo "clock-gating check passed bypassed gates"; false; fi
+	grep -qx "CLOCK GATING CHECK FAIL" $(BUILD)/fault/gating.log
+	@echo "clock-gating check caught the bypassed gates"
+
 early: $(BUILD)/place/aytos.odb
 	signoff run signoff/aytos.toml --early $< --out build/signoff/early
 
 bench:
 	signoff run signoff/aytos.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/bench
 
-ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gating early
+ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gating check-clock-gating-fault early
 
 # -----------------------------------------------------------------------------
 # Sign-off: the whole command on the final layout, then the project's checks

@@ -140,3 +140,18 @@ check-xreset-fault: $(RTL) tb/aytos_xcheck_tb.sv $(XRESET_MODELS)
 	    then echo "X check passed a tx_last register without reset"; false; fi
 	grep -m 3 "ERROR" $(XRESET_BUILD)/fault/rtl.log
 	@echo "X check caught the tx_last register without reset"
+
+# -----------------------------------------------------------------------------
+# Breakdown by unit
+# -----------------------------------------------------------------------------
+# A report for the run records, not a check: the idle and the load window on
+# the final layout, by unit and by group (flops, clock tree, gates, logic).
+.PHONY: idle-breakdown
+
+idle-breakdown: $(POWER_BUILD)/gates/windows.txt $(POWER_DB)
+	for window in idle load; do \
+	    POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_BUILD)/gates/$$window.vcd \
+	        POWER_SCOPE=$(POWER_SCOPE) openroad -exit scripts/idle_breakdown.tcl \
+	        > $(POWER_BUILD)/breakdown_$$window.log 2>&1 || exit 1; \
+	    grep -E '^(BREAKDOWN|DOMAIN)' $(POWER_BUILD)/breakdown_$$window.log > $(POWER_BUILD)/breakdown_$$window.txt; \
+	done
