@@ -47,6 +47,8 @@ module aytos_tb_traffic;
     real    worst;
     int     figure;
     int     one;
+    int     words_before;
+    int     transfers_before;
 
     // All 256 channels are loaded: 512 ring transfers take about 3 ms of
     // simulated time, a few seconds of wall time.
@@ -95,12 +97,16 @@ module aytos_tb_traffic;
     $display("FIGURE frame_cycles %0d", figure);
     if (figure > 60) fail($sformatf("sustained rate of %0d core cycles a frame is over 60", figure));
 
-    // idle window for the idle-power figure
+    // idle window, with no word and no ring transfer inside
     host.wait_cycles(20);
+    words_before     = host.words_sent;
+    transfers_before = ring.transfers;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     #5000;
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     if (host.words_taken != 0 && $realtime - host.last_word_time < 4999.0) fail("egress active in the idle window");
+    if (host.words_sent != words_before) fail("ingress words in the idle window");
+    if (ring.transfers != transfers_before) fail("ring transfers in the idle window");
   endtask
 
   // ----------------------------------------------------------------------------
