@@ -236,6 +236,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 
     set groups [dict create]
     set heads  [dict create]
+    set group_sinks [dict create]
     foreach sink [clock_sinks $block] {
         lassign [subtree_head $sink] head pad movable
         if {$pad eq ""} {
@@ -248,6 +249,30 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set key [iterm_name $head]
         dict set heads $key [list $head $pad $movable]
         dict lappend groups $key $arrival
+        dict lappend group_sinks $key $sink
+    }
+
+    # A head whose subtree holds the head of another subtree (a root clock
+    # gate over register gates, or the free tree over the root gates) must
+    # not take a chain there, since the chain would delay the nested
+    # subtrees too and the rounds would chase their own latest mean.
+    set containers [dict create]
+    dict for {key value} $heads {
+        set iterm [lindex $value 0]
+        while {1} {
+            set driver [net_driver [$iterm getNet]]
+            if {$driver eq ""} break
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[clock_tree_cell $master]} {
+                set iterm [$inst findITerm A]
+            } elseif {[clock_gate_cell $master]} {
+                set iterm [$inst findITerm CLK]
+            } else {
+                break
+            }
+            dict set containers [$inst getName] 1
+        }
     }
 
     # Latest subtree mean of each clock
@@ -277,6 +302,38 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         lassign [$inst getLocation] x y
         set dbu   [$block getDbUnitsPerMicron]
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+        # A container gate takes its chains on its own sinks' nets, behind
+        # the gate; the free tree over the root gates is left as it is, since
+        # a chain there would run on the ungated clock.
+        if {[dict exists $containers [$inst getName]]} {
+            if {![clock_gate_cell [[$inst getMaster] getName]]} {
+                continue
+            }
+            set by_net [dict create]
+            foreach sink [dict get $group_sinks $key] {
+                dict lappend by_net [[$sink getNet] getName] $sink
+            }
+            dict for {net_name sinks} $by_net {
+                set first [lindex $sinks 0]
+                lassign [[$first getInst] getLocation] x y
+                set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                set pins {}
+                foreach sink $sinks {
+                    lappend pins [iterm_name $sink]
+                }
+                for {set n 0} {$n < $count} {incr n} {
+                    insert_buffer -buffer_cell $balance_buffer -net [[$first getNet] getName] \
+                        -load_pins $pins \
+                        -location $location \
+                        -buffer_name clock_balance_$balance_count \
+                        -net_name clock_balance_net_$balance_count
+                    incr balance_count
+                    incr inserted
+                }
+            }
+            continue
+        }
         for {set n 0} {$n < $count} {incr n} {
             if {[clock_gate_cell [[$inst getMaster] getName]]} {
                 # Behind the gate: the new buffer takes every load of its output
