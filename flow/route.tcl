@@ -4,19 +4,48 @@
 
 source flow/common.tcl
 
+file mkdir $build_dir/route
+
+# -----------------------------------------------------------------------------
+# Hold in the test modes on global-route estimates
+# -----------------------------------------------------------------------------
+# Each mode is repaired in a session of its own (see flow/cts.tcl), and a
+# last one with the functional constraints checks setup again.
+set hold_db $build_dir/route/hold.odb
+file copy -force $build_dir/grt/aytos.odb $hold_db
+foreach mode {mbist shift func} {
+    set log $build_dir/route/hold_$mode.log
+    if {[catch {exec env HOLD_MODE=$mode HOLD_ESTIMATE=global_routing \
+            HOLD_DB_IN=$hold_db HOLD_DB_OUT=$hold_db \
+            openroad -exit flow/hold_mode.tcl > $log 2>@1} message]} {
+        error "hold repair in $mode failed, see $log: $message"
+    }
+    set report [open $log]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(hold_mode|worst slack|tns|\[INFO RSZ-00(32|46|40|51)\])} $line]} {
+            puts $line
+        }
+    }
+    close $report
+}
+
 read_physical_views
 read_timing_views slow
-read_db $build_dir/grt/aytos.odb
+read_db $hold_db
 read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
 set_estimates
-file mkdir $build_dir/route
 
 # -----------------------------------------------------------------------------
 # Detailed routing
 # -----------------------------------------------------------------------------
-# Guides come with the database; the layer range is set again here
+# Guides are made again for every net after the hold sessions' changes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30
 detailed_route \
     -output_drc $build_dir/route/drc.rpt \
     -droute_end_iter 64 \
