@@ -165,9 +165,15 @@ been built (tried on an empty folder, exit status 1).
 
 Sign-off (``signoff run signoff/aytos.toml --only
 parasitics,slack,clocks,electrical -D build=build/h_flow -D stage=route -j 4``)
-was not run: detailed routing of this build, at 4 threads, had not ended
-when this record was written (3,425 violations after its second iteration,
-``build/h_flow/route.log``). Every figure above is therefore the flow's own,
+was not run, because the route stage of this build, at 4 threads, had not
+ended when this record was written. Its first detailed route ended with 0
+violations after about 45 minutes, and its antenna rounds had then begun on
+202 nets against 39 in run 06 (``build/h_flow/route.log``)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 202 net violations.
+
+Every figure above is therefore the flow's own,
 on estimates, and none of the misses of section 1 is shown closed against
 sign-off's extraction.
 
