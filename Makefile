@@ -63,20 +63,20 @@ $(BUILD)/place/aytos.odb: $(BUILD)/pdn/aytos.odb $(BUILD)/stamps/place
 	openroad -exit flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
 
 $(BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ $(BUILD)/place/aytos.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/place/aytos.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl flow/routing.tcl constraints/*.sdc
 
 $(BUILD)/cts/aytos.odb: $(BUILD)/place/aytos.odb $(BUILD)/stamps/cts
 	openroad -exit flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 
 $(BUILD)/stamps/grt: FORCE
-	@$(STAMP) $@ $(BUILD)/cts/aytos.odb flow/common.tcl flow/grt.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/cts/aytos.odb flow/common.tcl flow/routing.tcl flow/grt.tcl constraints/*.sdc
 
 $(BUILD)/grt/aytos.odb: $(BUILD)/cts/aytos.odb $(BUILD)/stamps/grt
 	mkdir -p $(BUILD)/grt
 	openroad -exit flow/grt.tcl > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; false)
 
 $(BUILD)/stamps/route: FORCE
-	@$(STAMP) $@ $(BUILD)/grt/aytos.odb flow/common.tcl flow/route.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/grt/aytos.odb flow/common.tcl flow/route.tcl flow/hold_mode.tcl flow/routing.tcl constraints/*.sdc
 
 $(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
 	mkdir -p $(BUILD)/route
@@ -98,7 +98,7 @@ $(ECO_SPEF): $(BUILD)/route/aytos.odb
 	test -s $@ && test -s $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 $(BUILD)/stamps/eco: FORCE
-	@$(STAMP) $@ $(BUILD)/route/aytos.def flow/common.tcl flow/eco.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/route/aytos.def flow/common.tcl flow/routing.tcl flow/eco.tcl constraints/*.sdc
 
 $(BUILD)/eco/aytos.odb: $(BUILD)/route/aytos.odb $(BUILD)/stamps/eco $(ECO_SPEF)
 	mkdir -p $(BUILD)/eco
@@ -118,7 +118,7 @@ $(HOLD_SPEF): $(BUILD)/eco/aytos.odb
 	test -s $@ && test -s $(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 $(BUILD)/stamps/eco_hold: FORCE
-	@$(STAMP) $@ $(BUILD)/eco/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_reroute.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/eco/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc
 
 $(BUILD)/eco_hold/aytos.odb: $(BUILD)/eco/aytos.odb $(BUILD)/stamps/eco_hold $(HOLD_SPEF)
 	mkdir -p $(BUILD)/eco_hold
@@ -150,6 +150,9 @@ views: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/gds/aytos.gds
 # -----------------------------------------------------------------------------
 PICTURE_STAGE ?= place
 
+utilization-breakdown:
+	UTIL_BUILD=$(BUILD) openroad -exit scripts/utilization_breakdown.tcl
+
 picture: $(BUILD)/$(PICTURE_STAGE)/aytos.odb
 	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/$(PICTURE_STAGE)/boxes.txt openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	python3 flow/picture.py $(BUILD)/$(PICTURE_STAGE)/boxes.txt $(BUILD)/$(PICTURE_STAGE).png 800
@@ -162,7 +165,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-FLOORPLAN_LIMITS = UTILIZATION_LOW=0.45 UTILIZATION_HIGH=0.58 MACRO_HALO=40
+FLOORPLAN_LIMITS = UTILIZATION_LOW=0.45 UTILIZATION_HIGH=0.58 MACRO_HALO=40 CHANNEL_HALO=10
 
 .PHONY: check-floorplan check-floorplan-fault check-clock-gating check-clock-gating-fault early bench ci
 

@@ -7,6 +7,7 @@
 # whose cells moved lose their wires; the rest of the routing stays.
 
 source flow/common.tcl
+source flow/routing.tcl
 
 set spef_dir     $::env(ECO_SPEF_DIR)
 set hold_margin  0.03
@@ -69,11 +70,7 @@ proc snapshot {block} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_capacity
 
 remove_fillers
 lassign [snapshot $block] nets_before places_before
@@ -82,7 +79,7 @@ lassign [snapshot $block] nets_before places_before
 # changes a cell: its database callback marks the cell's nets dirty, and
 # crashes on a router that has none (signal 11 in addDirtyNet). The
 # parasitics stay sign-off's; these routes only serve the callback.
-global_route -congestion_iterations 30
+global_route -congestion_iterations 50
 
 # Buffering is left out: it plans on global routes, and one of them (net
 # _10168_) reaches one of its three pins (RSZ-0074). Sizing, cloning and
@@ -128,7 +125,7 @@ puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 # a net whose routes reach one of its three pins), so guides are made again
 # for every net. The router keeps the wires that are still there and routes
 # the nets whose wires were removed.
-global_route -congestion_iterations 30
+global_route -congestion_iterations 50
 
 # -----------------------------------------------------------------------------
 # Routing and fillers

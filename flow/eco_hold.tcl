@@ -18,6 +18,7 @@
 # that the steps have not changed.
 
 source flow/common.tcl
+source flow/routing.tcl
 
 set step        $::env(ECO_HOLD_STEP)
 set db_in       $::env(ECO_HOLD_IN)
@@ -125,8 +126,8 @@ proc report_hold {label} {
 # The global router must hold routes before the resizer edits a cell (its
 # database callback crashes on a router without them, see flow/eco.tcl).
 proc routes_for_callback {} {
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    global_route -congestion_iterations 30
+    set_routing_capacity
+    global_route -congestion_iterations 50
 }
 
 switch $step {

@@ -22,12 +22,8 @@ foreach name $touched {
 }
 puts "eco_hold: [llength $touched] nets touched, $destroyed wires removed"
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 30
+set_routing_capacity
+global_route -congestion_iterations 50
 
 filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source flow/routing.tcl
 
 read_physical_views
 read_timing_views slow
@@ -17,15 +18,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # -----------------------------------------------------------------------------
 # Layers and capacity
 # -----------------------------------------------------------------------------
-# Signals stay below TopMetal1, which carries the grid. Metal2 takes the cell
-# pins and the SRAM pins, so it keeps most of its capacity in reserve.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_capacity
 
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations 50 \
     -congestion_report_file $build_dir/grt/congestion.rpt \
     -verbose
 

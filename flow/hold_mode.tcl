@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source flow/routing.tcl
 
 set mode        $::env(HOLD_MODE)
 set db_in       $::env(HOLD_DB_IN)
@@ -33,12 +34,8 @@ set_placement_padding -global -left 1 -right 1
 # routes are made again for the estimates and the resizer's own rerouting.
 if {$estimate eq "global_routing"} {
     remove_fillers
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
-    global_route -congestion_iterations 30
+    set_routing_capacity
+    global_route -congestion_iterations 50
 }
 estimate_parasitics -$estimate
 puts "hold_mode $mode on $estimate estimates: before repair"

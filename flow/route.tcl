@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source flow/routing.tcl
 
 file mkdir $build_dir/route
 
@@ -40,12 +41,8 @@ set_estimates
 # Detailed routing
 # -----------------------------------------------------------------------------
 # Guides are made again for every net after the hold sessions' changes
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 30
+set_routing_capacity
+global_route -congestion_iterations 50
 detailed_route \
     -output_drc $build_dir/route/drc.rpt \
     -droute_end_iter 64 \
@@ -90,9 +87,7 @@ write_verilog -include_pwr_gnd $build_dir/route/aytos_pg.v
 # -----------------------------------------------------------------------------
 # Extraction comes after the database is written, since it drops the
 # router's patches.
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route/aytos.spef
+extract_corners $build_dir/route/aytos
 report_worst_slack -max
 report_tns -max
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full

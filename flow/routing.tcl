@@ -1,0 +1,16 @@
+# =============================================================================
+# routing.tcl : routing layers and global-route capacity
+# =============================================================================
+
+# Signals stay below TopMetal1, which carries the grid. Metal2 takes the cell
+# pins and the SRAM pins, so it keeps most of its capacity in reserve. With
+# 0.65 and 0.50 on Metal2 and Metal3, 26 gcell edges overflowed around the
+# ends of u_fresh's pin edge, where every vertical route of the west half
+# must pass the macro; 0.55 and 0.45 routed without overflow.
+proc set_routing_capacity {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.55
+    set_global_routing_layer_adjustment Metal3 0.45
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
