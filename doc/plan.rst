@@ -587,8 +587,8 @@ the BIST compare on ``core_clk`` is a timed path only with ``B_CLK`` itself on
 ``core_clk``. The SDC selects the mux by case analysis in each mode. The done,
 pass and fail results are read over the ring.
 
-BIST takes 5,144 core cycles (43.8 us) from the start pulse to done in RTL
-simulation. A core reset in the middle of BIST cannot wait for the clock stop.
+BIST takes 5,145 core cycles (43.8 us) from the edge that takes the start
+pulse to done, in RTL simulation (``scripts/bist_cycles.py``, commit 3afbe14). A core reset in the middle of BIST cannot wait for the clock stop.
 It clears the wrappers' BIST-enable registers at the next clock edge with the
 SRAM clocks running, which leaves the SRAM contents undefined. This is
 harmless because the setup clear that follows every core reset rewrites the
@@ -667,8 +667,11 @@ Turned, their Metal4 supply pins lie along the Metal5 straps over them
 instead of across, and the power grid check finds them unconnected (run 02 in
 ``runs/``).
 
-Each macro has a 40 um halo, and soft blockages keep cells out of the channels
-in front of pin edges.
+Each macro has a 40 um halo, except on the channel faces of the key and
+subkey pairs, where the halo is 10 um. A buffer is placed beside every signal
+pin of the four 256x64 macros, within reach of the pin, so that the read data
+leaves the channel on a driver sized for the route to its logic (run 11). A
+soft blockage keeps the middle of each channel light.
 
 8.4 Power grid
 --------------
