@@ -445,10 +445,21 @@ foreach name $slow_nets {
             lappend sinks $iterm
         }
     }
-    foreach group [close_groups $sinks $clock_slew_diameter] {
+    # Every group of a slow net gets its own buffer, the one beside the
+    # driver too: left on the net, it sees the slew of the whole wire (1.06 ns
+    # at a register beside a chain buffer whose net spans 1,470 um). A weak
+    # driver of such a net is sized up, since it now drives the wire to the
+    # group buffers.
+    set groups [close_groups $sinks $clock_slew_diameter]
+    set driver_inst   [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[llength $groups] > 1 && [regexp {^sg13g2_buf_[124]$} $driver_master]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster $clock_fanout_buffer]
+    }
+    foreach group $groups {
         lassign [group_centre $group] x y
         set reach [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
-        if {$reach <= $clock_slew_reach && [llength $group] < [llength $sinks]} {
+        if {$reach <= $clock_slew_reach && [llength $groups] == 1} {
             continue
         }
         set pins {}
