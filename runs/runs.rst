@@ -14,6 +14,11 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 04   global route   8da0c77      -1.31     -33.62    not judged  0         n/a  930,012
 05   route          eeb753d [b]  +1.86     0.00      not judged  0         0    not kept
 06   eco, sign-off  124e785      +0.177    0.00      -0.365 [c]  0         [d]  991,923
+07   cts            db9d58e      +0.06     n/a       -0.01       not run   n/a  1,022,826 [e]
+08   gds, sign-off  cdf41a6      n/a       n/a       n/a         n/a       [f]  as run 06
+09   sign-off ir    ba471fa      n/a       n/a       n/a         n/a       n/a  as run 06
+10   re-timing      74f7052      -0.808    n/a       -0.208      n/a       n/a  as run 06
+11   global route   9ef162c      +0.07     0.00      +0.02       0         n/a  not kept
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -28,3 +33,15 @@ worst too. The hold misses are in the test modes and on the egress outputs,
 see the run 06 record.
 
 Note d. Sign-off's ``drc`` on the merged GDS; see the run 06 record.
+
+Note e. Root clock gates, in a build of their own through the clock trees
+(``build/h_rtl``); the area is the design area less the macros.
+
+Note f. The run 06 layout streamed again with the new fill and bond-pad exit
+metal; see the run 08 record.
+
+Runs 09 and 10 built nothing. Run 09 judged the run 06 layout with the pad
+straps added to a copy, fed at the ten core supply pads; run 10 timed the
+databases of run 06 again with the corrected extraction and estimates, and
+its figures are the flow's extraction, equal to sign-off's. Run 11 used the
+RTL of run 06 and the estimates before run 10.
