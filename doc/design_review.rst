@@ -12,7 +12,8 @@ failing case. Rows R1 to R16 come from that review. Rows R17 to R20 come from
 a second review of the changed plan. Rows R21 and R22 are counterexamples
 found by the Murphi models of the ordering rules, and row R23 came from the
 reset runs of the testbench. Rows R24 to R29 came from the layout runs and
-the sign-off checks of the first full pass. The plan was fixed as each row states, and the
+the sign-off checks of the first full pass, and rows R30 to R36 from the
+closure of its misses. The plan was fixed as each row states, and the
 Aytos-CSE specification and interface specification describe the fixed
 design.
 
@@ -332,6 +333,59 @@ that does not exist yet is marked (planned).
        Synchronizers and the crossings' core sides stay on ``core_clk``.
      - run 07, ``make check-idle-power``, assertions in ``aytos_core`` in
        every bench run
+   * - R31
+     - pdngen joined none of the five core VDD pads to the core ring (the pad
+       cell's TopMetal2 obstruction kept the strap off it), and the north and
+       south VSS pad straps stopped short of the ring, so eight of the ten
+       supply pads fed the core only along the pad ring's rails. Sign-off's
+       IR figure, fed at the grid's own pins, could not show it.
+     - serious
+     - A strap from each supply pad to its ring, drawn after pdngen by
+       ``flow/pad_straps.py``, and IR fed at the ten pads' core-side pins.
+     - run 09, ``make check-pad-supplies`` and its planted fault, signoff
+       ``ir``
+   * - R32
+     - The route stage timed with no wire parasitics (its SPEF was written and
+       never read) and without sign-off's capacitance scale of 1.12 at the
+       slow corner, so it read +1.86 ns of setup slack where sign-off read
+       -0.81 ns.
+     - serious
+     - One extraction, written and read back per corner with sign-off's rules
+       and scale; placement and global-route estimates fitted per layer to it.
+     - run 10
+   * - R33
+     - ``test_mode_core`` and the BIST enables had no buffer tree (1,191 loads
+       and 19 ns of slew), because the resizer skips nets under case analysis.
+     - serious
+     - Electrical repair runs a second time at placement with their case
+       analysis lifted.
+     - run 11, signoff ``electrical`` (layout run, not yet made)
+   * - R34
+     - The 40 um halo and the channel blockage kept every buffer out of reach
+       of the read-data pins of ``u_key1`` and ``u_hkey1`` (up to 245.6 fF
+       against 64 fF).
+     - minor
+     - A 10 um halo on the channel faces and a buffer beside every signal pin
+       of the four 256x64 macros.
+     - run 11, ``make check-floorplan``, signoff ``electrical`` (layout run,
+       not yet made)
+   * - R35
+     - Gated subtree roots drove 32 clock sinks against the kit's fanout limit
+       of 8, leaf buffers drove registers over long wires (157.6 ps), and with
+       the root gates the balancing chains chased their own latest mean
+       (5.96 ns on ``core_clk``).
+     - serious
+     - Clock nets split to 8 loads by location, a buffer beside every register
+       group of a slow net, chains of a root gate on its own registers' nets.
+     - run 11, signoff ``clocks`` and ``electrical`` (layout run, not yet
+       made)
+   * - R36
+     - Hold in ``shift`` and ``mbist`` was repaired only by the final ECO.
+     - minor
+     - A hold session per test mode after the clock trees and before detailed
+       routing (``flow/hold_mode.tcl``).
+     - run 11, signoff ``slack`` (layout run, not yet made)
+
 
 3 Checked and found sound
 =========================
