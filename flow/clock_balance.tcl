@@ -430,7 +430,8 @@ foreach net [clock_nets $block] {
     }
 }
 
-set slew_count 0
+set slew_count   0
+set weak_drivers {}
 set dbu [$block getDbUnitsPerMicron]
 foreach name $slow_nets {
     set net    [$block findNet $name]
@@ -454,7 +455,7 @@ foreach name $slow_nets {
     set driver_inst   [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
     if {[llength $groups] > 1 && [regexp {^sg13g2_buf_[124]$} $driver_master]} {
-        $driver_inst swapMaster [[ord::get_db] findMaster $clock_fanout_buffer]
+        lappend weak_drivers [$driver_inst getName]
     }
     foreach group $groups {
         lassign [group_centre $group] x y
@@ -473,4 +474,9 @@ foreach name $slow_nets {
         incr slew_count
     }
 }
-puts "clock slew: [llength $slow_nets] nets over [expr {$clock_slew_target * 1000}] ps, $slew_count buffers"
+# Sizing comes after the last inserted buffer: an insert_buffer after a
+# replaced cell stops with EST-0104.
+foreach name $weak_drivers {
+    replace_cell [sta::find_instance $name] $clock_fanout_buffer
+}
+puts "clock slew: [llength $slow_nets] nets over [expr {$clock_slew_target * 1000}] ps, $slew_count buffers, [llength $weak_drivers] drivers sized up"
