@@ -16,6 +16,44 @@ file mkdir $build_dir/grt
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # -----------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# -----------------------------------------------------------------------------
+# The kit's antenna deck counts a diode only from the layer that joins it. Two
+# frame-buffer address nets ran 190 um on Metal2 from the pin and met their
+# driver on Metal3 (ratio 262.9, the project's strict check allows 220), so
+# every SRAM input gets a diode beside its pin before the nets are routed.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] - [$diode_master getHeight]}]
+        } else {
+            set y [$macro_box yMax]
+        }
+        set diode [odb::dbInst_create $block $diode_master "ANTENNA_SRAM_$diode_count"]
+        $diode setLocation [$pin_box xMin] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diode_count
+    }
+}
+puts "grt: $diode_count diodes at the SRAM inputs"
+global_connect
+detailed_placement
+check_placement
+
+# -----------------------------------------------------------------------------
 # Layers and capacity
 # -----------------------------------------------------------------------------
 set_routing_capacity
