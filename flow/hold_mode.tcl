@@ -49,12 +49,18 @@ report_tns -min
 # Egress outputs end on the forwarded tx_clk, whose latency mixes the two
 # corners loaded here. They are repaired at the fast corner alone in the
 # hold ECO (flow/eco_hold.tcl).
+# BIST mode has setup paths of its own (the frame buffer's port B read on
+# the core clock), which missed by 0.22 ns on the clock-tree estimates, so it
+# is repaired for setup as well.
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 } else {
     set_false_path -to [get_ports {tx_data* tx_valid tx_last rx_ready}]
     report_checks -path_delay min -group_path_count 3 -sort_by_slack
+    if {$mode eq "mbist"} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    }
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 }
 if {$estimate eq "global_routing"} {
