@@ -244,18 +244,23 @@ foreach net [$block getNets] {
 # Signal routing layers of the flow
 # -----------------------------------------------------------------------------
 # Signals and clocks route on Metal2 to Metal5; TopMetal1 and TopMetal2 carry
-# only the grid.
-set flow_file [open flow/grt.tcl]
-set flow_text [read $flow_file]
-close $flow_file
-if {![regexp -line {^set_routing_layers\s+-signal\s+(\S+)\s+-clock\s+(\S+)} $flow_text -> signal_layers clock_layers]} {
-    miss "flow/grt.tcl sets no signal and clock routing layers"
-} else {
-    foreach range [list $signal_layers $clock_layers] {
-        if {[lindex [split $range -] end] ne "Metal5"} {
-            miss "routing layers $range do not end at Metal5"
+# only the grid. Every script that sets routing layers is read.
+set layer_settings 0
+foreach script [lsort [glob flow/*.tcl]] {
+    set flow_file [open $script]
+    set flow_text [read $flow_file]
+    close $flow_file
+    foreach {line signal_layers clock_layers} [regexp -all -inline -line {^\s*set_routing_layers\s+-signal\s+(\S+)\s+-clock\s+(\S+)} $flow_text] {
+        incr layer_settings
+        foreach range [list $signal_layers $clock_layers] {
+            if {[lindex [split $range -] end] ne "Metal5"} {
+                miss "$script: routing layers $range do not end at Metal5"
+            }
         }
     }
+}
+if {$layer_settings == 0} {
+    miss "no flow script sets the signal and clock routing layers"
 }
 
 if {$misses > 0} {
