@@ -656,9 +656,13 @@ logic that uses it. The placement follows the data flow.
 * ``u_fbuf0`` and ``u_fbuf1`` sit at the north-east and south-east, pins
   facing the core, with the buffer writer and the egress between them near
   the ``tx_*`` pads.
-* ``u_fresh`` sits on the west edge between the key pairs, upright with its
-  pins facing down into the core, beside the verdict unit, with the ingress
-  FIFO near the ``rx_*`` pads.
+* ``u_fresh`` sits on the west edge under the key pair, 40 um below
+  ``u_key1``, upright with its pins facing down into the core, beside the
+  verdict unit, with the ingress FIFO near the ``rx_*`` pads. No route
+  crosses an SRAM from north to south, because the macros block Metal2 to
+  Metal4 and Metal5 runs east to west. Midway between the pairs, as first
+  planned, it split the west half's logic and nets of the verdict went 600 um
+  round it (run 12), so it was joined to the key pair's barrier.
 * ``u_setup`` sits on the east edge between the buffers, upright with its
   pins facing down, beside the context.
 

@@ -62,9 +62,15 @@ put_sram $hkey0 $core_x0 $core_y0 MX
 put_sram $hkey1 $core_x0 [expr {$core_y0 + $key_height + $pair_channel}] R0
 
 # -----------------------------------------------------------------------------
-# West edge: freshness between the pairs, pins down to the verdict
+# West edge: freshness under the key pair, pins down to the verdict
 # -----------------------------------------------------------------------------
-put_sram $fresh $core_x0 [expr {($core_y0 + $core_y1 - $fresh_height) / 2.0}] R0
+# The macros block Metal2 to Metal4 and Metal5 runs across, so no route
+# crosses an SRAM upright. Midway between the pairs, u_fresh cut the west
+# half's logic in two along 703 um, and nets between its two sides went round
+# it (a two-pin net of the verdict 600 um long, 6.56 ns on global-route
+# estimates). Under u_key1, whose lower edge has no pins, the two barriers
+# are one.
+put_sram $fresh $core_x0 [expr {$core_y1 - 2 * $key_height - $pair_channel - $macro_halo - $fresh_height}] R0
 
 # -----------------------------------------------------------------------------
 # North-east and south-east: frame buffer, egress between them
