@@ -20,11 +20,7 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driv
 # -----------------------------------------------------------------------------
 # Tie cells
 # -----------------------------------------------------------------------------
-# Synthesis leaves one tie cell for every constant pin, among them the reset
-# pins of some 7,400 flops without a reset. Each placed group of up to eight
-# loads gets its own tie cell, within the kit's fanout limit.
-repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
-repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+source flow/ties.tcl
 
 # -----------------------------------------------------------------------------
 # Spare groups and scan chains
