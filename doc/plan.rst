@@ -46,7 +46,8 @@ meets them. The main figures are listed below.
    * - Memories
      - eight SRAM macros, 0.798 mm\ :sup:`2`
    * - Standard cells
-     - 30,321 at the first synthesis, 7,479 of them flops
+     - 31,000 at the synthesis of the frozen RTL (commit db9d58e, run 12),
+       7,627 of them flops
    * - Pads
      - 76 (24 west, 24 east, 14 north, 14 south)
    * - Utilization
@@ -263,15 +264,21 @@ clocking and resets      all                   clock gates, synchronizers, clock
 =======================  ====================  ==================================================  ======
 
 The first synthesis of the whole chip measured the counts in the table (run 01
-in ``runs/``). They include 186 clock gates, 76 pads and the eight SRAM
-macros.
+in ``runs/``, RTL of commit 8da0c77). They include 187 clock gates at 16
+columns, 76 pads and the eight SRAM macros, and they are the Yosys statistics
+of the mapped netlist.
 
 ================  ========  ========
 ``SBOX_COLUMNS``  Cells     Flops
 ================  ========  ========
-16                30,321    7,479
-8                 27,796    7,480
+16                30,550    7,614
+8                 27,756    7,615
 ================  ========  ========
+
+Later RTL changes moved the count at 16 columns to 30,963 at the first full
+pass (run 06, where sign-off's ``size`` check counts 30,937 on the same
+netlist), and to 31,000 with the root clock gates of the frozen RTL (195
+clock gates, run 12).
 
 ``SBOX_COLUMNS`` is set to 16, the count nearest the specification's 31,000
 cells, which also keeps the throughput of section 4.3. The ingress FIFO, the
