@@ -77,7 +77,21 @@ Stage      Setup (ns)   Hold (ns)   Overflow    Cells     Utilization
 place      +0.07        not judged  not run     40,975    49.2%
 cts        +0.20        +0.03       not run     48,405    53.8%
 grt        +0.13        not judged  0           50,765    54.2%
+route      +0.10        see text    0           51,654    54.6%
 =========  ===========  ==========  ==========  ========  ===========
+
+The route row is the flow's own extraction, which equals sign-off's since
+run 10, at the slow corner in ``func``. Before detailed routing the mode
+sessions on global-route estimates read setup and hold of -0.01 and -0.02
+ns in ``mbist``, +3.73 and -0.00 ns in ``shift`` and +0.11 and -0.00 ns in
+``func``, with 2, 13 and 3 buffers added. Detailed routing ended with 0
+violations after 12 passes and two antenna rounds (155, then 10, then 0
+nets), in 84 minutes at 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    worst slack max 0.10
+    tns max 0.00
 
 After the clock trees the BIST session read setup -0.08 ns and shift +3.85
 ns on placement estimates. The clock tree has 4,772 cells (3.15% of the core),
@@ -102,9 +116,79 @@ diodes           2,359   0.39
 macros               8  24.14
 ==============  ======  =====
 
-3 Not run in this session
+3 Sign-off on the route stage
+=============================
+
+The routed database of attempt g was judged by ``signoff run
+signoff/aytos.toml --only parasitics,slack,clocks,electrical,routing,antenna,placement
+-D stage=route -j 4`` (output ``build/signoff/run12_route`` of the clone),
+ahead of the ECO stages, which repair what it finds::
+
+    PASS  placement    3 of 3 items passed, 13 s
+    PASS  antenna      1 of 1 items passed, 37 s
+    PASS  parasitics   3 of 3 items passed, 455 s
+    FAIL  slack        51 of 57 items passed, 456 s
+    FAIL  electrical   16 of 29 items passed, 456 s
+    OPEN  routing      5 of 6 items passed, 821 s
+    OPEN  clocks       30 of 33 items passed, 869 s
+
+Sign-off's worst slack by mode and corner is given in the table (ns; hold
+includes the egress outputs).
+
+=====  ================  ================  ================
+Mode   Slow setup/hold  Typical           Fast
+=====  ================  ================  ================
+func   +0.315 / +0.084   +3.510 / +0.012   +3.764 / -0.147
+shift  +3.616 / +0.084   +5.714 / +0.026   +6.791 / -0.001
+mbist  -0.541 / +0.084   +1.240 / +0.012   +2.229 / -0.147
+=====  ================  ================  ================
+
+The flow's own extraction read +0.10 ns for ``func`` at the slow corner on
+the same parasitics, because it reads the kit's Liberty and sign-off the flow
+platform's older copy (run 10). The misses are listed in the table, with the
+stage that is to repair each.
+
+==============================  ===================================================  ==================
+Item                            Figure                                               Repaired by
+==============================  ===================================================  ==================
+setup, every mode and corner    met, except ``mbist`` slow: -0.541 ns from           an exception, to be
+                                ``scan_in[2]`` to the SCD pin of                      written
+                                ``u_fbuf0.b_addr_q[7]``
+hold, ``func``, ``shift``,      -0.001 ns at one ``u_hkey0`` data input (fast)        ECO stage
+``mbist``
+egress output hold              -0.147 ns, 14 of 20 ports (fast)                     hold ECO egress step
+clock pin slew (typical)        8 of 7,627 pins, worst 389.6 ps at                   open
+                                ``u_key1.rdata[0]/CLK`` (run 06: 4 pins, 157.6 ps)
+slew                            11 pins, worst 0.794 ns against 0.595 ns at a         open
+                                ``u_fresh`` BIST address pin (run 06: 1,382 pins)
+capacitance                     up to 8 pins, worst 395.3 fF against 300 fF           open
+                                (run 06: up to 80)
+fanout                          none over 8 (run 06: 6 to 8 clock buffers at 32)     closed
+top layer                       the 58 signal pads' bond pins (a ``tool:`` row)       ``check-top-layer``
+==============================  ===================================================  ==================
+
+The ``fanout`` row left ``signoff/pending``, since nothing fails under it.
+
+Idle power on the same database, with sign-off's typical-corner parasitics
+(``make check-idle-power`` with the route stage's database, netlist and SPEF
+given on the command line)::
+
+    standard cells        43.456 mW at full load
+    standard cells         3.715 mW idle
+    idle over load          8.55 %  (limit 15.0 %)
+    idle power within the limit
+
+Against run 06 (8.34 of 37.12 mW, 22.47%) the idle power fell by 4.6 mW and
+the full-load power rose by 6.3 mW, mostly in the balance chains behind the
+root gates. The ``idle_power`` row left ``signoff/pending``; the figure on the
+final stage is still to be taken.
+
+4 Not run in this session
 =========================
 
-The route stage of attempt g and everything after it (the ECO stages, the
-merged GDS, the whole ``signoff run``, the hand-off views and the project's
-checks) are recorded in section 4 as far as they ran.
+The ECO stages, the merged GDS, the whole ``signoff run``, the hand-off views
+and the project's checks did not run on attempt g in this session. The
+flow's own report of the routed stage still lists 71 electrical misses at
+the slow corner: the output pads' own pins (held to their tables by
+sign-off), buffers of the test-mode trees at fanouts of 14 to 16, and the
+ring reset's pad output at 33 loads.

@@ -19,6 +19,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 09   sign-off ir    ba471fa      n/a       n/a       n/a         n/a       n/a  as run 06
 10   re-timing      74f7052      -0.808    n/a       -0.208      n/a       n/a  as run 06
 11   global route   9ef162c      +0.07     0.00      +0.02       0         n/a  not kept
+12   route [g]      f3b2c4c      -0.541    n/a       -0.147      0         0    1,006,903
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -45,3 +46,8 @@ straps added to a copy, fed at the ten core supply pads; run 10 timed the
 databases of run 06 again with the corrected extraction and estimates, and
 its figures are the flow's extraction, equal to sign-off's. Run 11 used the
 RTL of run 06 and the estimates before run 10.
+
+Note g. The closing build's seventh attempt, judged at its route stage by
+sign-off (``--only``, before the ECO stages): worst setup is in ``mbist``
+and worst hold on the egress outputs; ``func`` setup at the slow corner is
++0.315 ns. DRC is the router's count; see the run 12 record.

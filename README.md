@@ -39,13 +39,13 @@ The table gives each target with its best measured figure.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.198 ns (+0.175 ns after the hold ECO) | run 06, sign-off `slack` | met on run 06; closing build open |
-| Setup in `shift` and `mbist`, every corner | WNS >= 0 | worst +0.177 ns (`mbist`, slow; +0.160 ns after the hold ECO) | run 06, sign-off `slack` | met on run 06; closing build open |
-| Hold, every mode and corner | >= 0 | +0.057 ns everywhere after the hold ECO | run 06 with the hold ECO (commit 1d6c55e), `--only parasitics,slack,clocks,electrical` | met on run 06; closing build open |
+| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.315 ns on the closing build's routed stage, before its ECO stages (run 06: +0.198 ns) | run 12, sign-off `--only` on the route stage | met at route |
+| Setup in `shift` and `mbist`, every corner | WNS >= 0 | -0.541 ns in `mbist` at the slow corner, one path from `scan_in[2]` to a scan-data pin; every other mode and corner met | run 12, route stage | **miss** (listed in `signoff/pending`) |
+| Hold, every mode and corner | >= 0 | -0.147 ns on the egress outputs and -0.001 ns at one SRAM input (fast) at the route stage, which the two ECO stages repair; run 06 with its hold ECO: +0.057 ns everywhere | run 12 route stage; run 06 (commit 1d6c55e) | open: the ECO stages of run 12 have not run |
 | Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench, workload run, RTL db9d58e | met at RTL |
 | Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench, RTL db9d58e | met at RTL |
 | Cells | about 31,000 | 31,000 (Yosys statistics, 76 pads and 8 SRAMs included) | closing build's synthesis, RTL db9d58e | met |
-| Utilization | 53% (51 to 55% held by `check-utilization`) | 54.2% on run 06's final layout; 54.5% after the clock trees of run 11 | run 06 and run 11, `make check-utilization` | met on run 06 |
+| Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% at the route stage (cells 1,006,903 um2 and macros 798,416 um2 over 3,307,633 um2) | run 12, `check_utilization.tcl` | met at route |
 | Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | floorplan, unchanged since run 03 | met |
 | Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | run 07, `check_clock_gating.tcl` on synthesis | met |
 | Memory BIST | passes on the final netlist | passes on all eight SRAMs (`gatesim` 18 of 18) on the run 06 netlist and on the clock-tree netlist of run 07 | run 06, run 07 | met on run 06; closing build open |
@@ -53,17 +53,35 @@ The table gives each target with its best measured figure.
 | X after reset | no control output unknown | none, on RTL and the netlist | run 06, run 07, `make check-xreset` | met |
 | Static IR drop | 1.6% at the workload's power | 0.179% on VDD, 0.146% on VSS at 37.2 mW, fed at the ten core supply pads | run 09 (run 06 layout with the pad straps added to a copy) | met on the copy; closing build open |
 | Current density | under 70% of the DC limit | 21.9% worst (Metal1, VSS) | run 09, `make check-current` | met on the copy |
-| Idle power | at most 15% of full load | 7.97% (3.37 of 42.34 mW) after the clock trees, on placement estimates; 22.47% on run 06's final layout | run 07; run 06 `make check-idle-power` | **open**: not yet measured on a routed layout |
+| Idle power | at most 15% of full load | 8.55% (3.715 of 43.456 mW) on the routed stage with sign-off's parasitics; run 06: 22.47% | run 12, `make check-idle-power` on the route stage | met at route |
 | Spare cells | within 200 um | 151.6 um worst, 121 groups | run 06, `make check-spares` | met on run 06 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no run closer | run 06, `make check-tm2` | met on run 06 |
 | Antennas | no violation | none (sign-off `antenna`); the strict deck finds two SRAM address nets at 262.9 against 220 | run 06, run 08 | strict check open until the SRAM diodes are routed |
 | Signal routing layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5; sign-off counts the 58 signal pads' TopMetal2 bond pins | run 09, `make check-top-layer` | met by the project's check; sign-off row is a `tool:` row |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | run 06: 1,373 pins over the slew limit, 77 over capacitance, 6 clock buffers at fanout 32; run 11 at global route: no clock net over fanout 8, no SRAM pin over its limits, 12 slew and 5 capacitance misses on estimates | run 06, sign-off `electrical`; run 11 | **miss** on run 06; closing build open |
-| Clock slew | 150 ps | 157.6 ps at 4 of 7,624 clock pins (typical corner) | run 06, sign-off `clocks` | **miss** on run 06; closing build open |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 11 pins over the slew limit (worst 0.794 ns against 0.595 ns), up to 8 over capacitance (395.3 fF against 300 fF), none over fanout; run 06: 1,373, 77 and 6 | run 12, sign-off `electrical` on the route stage | **miss** |
+| Clock slew | 150 ps | 389.6 ps at 8 of 7,627 clock pins (typical corner, key SRAM read-data registers); run 06: 157.6 ps at 4 pins | run 12, sign-off `clocks` on the route stage | **miss** |
 | DRC and LVS | clean on the merged GDS | no marker from the kit's main, extra-rule and density decks; LVS 25 of 25 | run 08 (run 06 layout streamed with the new fill and bond pads), sign-off `drc`, `lvs` | met on run 08 |
 | Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6 | run 07 (clock-tree database) | met |
 | Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | RTL db9d58e, sign-off `coverage` | met |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% and 80% | RTL db9d58e, sign-off `mutants` | met |
+
+Closing build
+-------------
+
+The closing build is one `make signoff THREADS=8` in a clean clone, from an
+empty `build/`, on the frozen RTL with every fix of runs 07 to 11 (run 12 in
+`runs/`). Its first session stopped six times at a stage, and each cause was
+fixed in the flow at that stage before make went on: the clock balancing
+with nested root gates, global-route capacity at the ends of `u_fresh`, a
+sizing step that broke the parasitics state, the diodes at the SRAM inputs,
+`u_fresh` moved under the key pair because no route crosses an SRAM from
+north to south (global-route setup -2.84 ns before, +0.13 ns after), and tie
+cells shared by eight loads (utilization 55.6% before, 54.2% after). The
+seventh attempt, from commit f3b2c4c, routed with no overflow, no router
+violation and no antenna, and sign-off judged its route stage with `--only`
+ahead of the ECO stages (table above, run 12). Its ECO stages, the merged
+GDS, the whole `signoff run`, the hand-off views and the project's checks
+did not run in this session.
 
 Building and testing
 --------------------
@@ -133,15 +151,21 @@ Open items
 
 Each sign-off miss stands in `signoff/pending` with its figure and cause.
 
-- **The closing build has not yet run whole.** Every fix below is in the
-  flow at this commit, but none has yet been judged by sign-off on one
-  routed layout of the frozen RTL. Until then the rows of `signoff/pending`
-  for clock slew, electrical misses and idle power stay.
-- **Idle power** fell from 22.47% to 7.97% of full load with the root clock
-  gates (run 07), on placement estimates after the clock trees. Full-load
-  power rose by 5.4 mW, mostly from the balance chains of the gated
-  subtrees; the core clock's latest subtree now arrives 4.5 ns after the
-  pad. The figure on the routed layout is open.
+- **The closing build has not yet run whole.** Its routed stage was judged
+  with `--only` (run 12); the ECO stages, GDS, whole run, hand-off views and
+  project checks are next.
+- **Clock slew and electrical.** On the routed stage, 8 clock pins of the key
+  SRAM read-data registers reach 389.6 ps at the typical corner, 11 pins
+  (the `u_fresh` BIST inputs among them) are over their slew limit and up to
+  8 buffer outputs over 300 fF.
+- **BIST-mode setup** misses by 0.541 ns on one path from `scan_in[2]` to a
+  scan-data pin that runs on the core clock in `mbist`, where `scan_en` is 0
+  and the path carries no data; the exception and its reason are still to be
+  written.
+- **Idle power** is 8.55% of full load on the routed stage, from 22.47% on
+  run 06; full-load power rose by 6.3 mW, mostly in the balance chains of
+  the gated subtrees (the core clock's latest subtree arrives 4.0 ns after
+  the pad). The figure on the final stage is still to be taken.
 - **Root gates kept running.** No bench test fails if the root gates' enable
   sticks at 1, since that costs only power: the bench cannot reach inside
   the design, and `gatesim` runs the same bench on the flat netlists. Two
@@ -157,9 +181,6 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   the hand-off views, written from the kit's Liberty, read `func` setup
   -0.010 ns where sign-off's run read +0.175 ns on the same stage. The
   kit's views are kept, since the flow uses only the kit.
-- **BIST-mode setup** is not repaired by the flow (the mode sessions repair
-  hold only); it read -0.22 ns on the clock-tree estimates of the closing
-  build and passed at +0.177 ns on run 06.
 - Four drawn mutants survive because nothing at the ports can show them: a
   held SRAM read register that no consumer reads outside its valid cycle,
   the clock multiplexer's interlock (only acts while the SRAM clocks are
