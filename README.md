@@ -81,7 +81,9 @@ seventh attempt, from commit f3b2c4c, routed with no overflow, no router
 violation and no antenna, and sign-off judged its route stage with `--only`
 ahead of the ECO stages (table above, run 12). Its ECO stages, the merged
 GDS, the whole `signoff run`, the hand-off views and the project's checks
-did not run in this session.
+did not run in this session. Commits after f3b2c4c change only documents,
+run records and `signoff/pending`; CI (`.ci/run` in a clean clone with an
+empty HOME) passed at f3b2c4c in about 12 minutes.
 
 Building and testing
 --------------------
