@@ -122,7 +122,7 @@ $(BUILD)/stamps/eco_hold: FORCE
 
 $(BUILD)/eco_hold/aytos.odb: $(BUILD)/eco/aytos.odb $(BUILD)/stamps/eco_hold $(HOLD_SPEF)
 	mkdir -p $(BUILD)/eco_hold
-	set -e; in=$(BUILD)/eco/aytos.odb; for step in mbist shift egress route; do \
+	set -e; in=$(BUILD)/eco/aytos.odb; for step in clock electrical mbist shift egress route; do \
 	    out=$(BUILD)/eco_hold/$$step.odb; \
 	    $(HOLD_RUN) ECO_HOLD_STEP=$$step ECO_HOLD_IN=$$in ECO_HOLD_OUT=$$out \
 	        openroad -exit flow/eco_hold.tcl > $(BUILD)/eco_hold/$$step.log 2>&1 \

@@ -1,18 +1,26 @@
 # =============================================================================
-# eco_hold.tcl : hold repair in the test modes and on the egress outputs
+# eco_hold.tcl : slew, test-mode and egress repair on the routed chip
 # =============================================================================
 # The layout flow repairs hold with the functional constraints, so paths that
 # only the test modes time (BIST addresses into the frame buffer's port B,
 # scan shift across the clock multiplexer) and the egress outputs, which the
-# two-corner layout session leaves out, reach sign-off unrepaired. Each step
+# two-corner layout session leaves out, reach sign-off unrepaired. So do a
+# few slew and capacitance misses on nets that detour round a macro row,
+# which the earlier stages' estimates cross in a straight line. Each step
 # runs in a session of its own (ECO_HOLD_STEP), from the database of the step
 # before:
 #
-#   mbist   hold repair with constraints/mbist.sdc, slow and fast corners
-#   shift   hold repair with constraints/shift.sdc, slow and fast corners
-#   egress  delay cells ahead of the egress pads, timed with the fast corner
-#           alone, as sign-off times the forwarded clock
-#   route   legalization, routing of the changed nets, fillers and antennas
+#   clock       a buffer beside the registers of a clock net whose pins
+#               exceed the clock-pin slew at the typical corner
+#   electrical  slew and capacitance at the slow corner: the driver sized
+#               up, or a buffer behind a delay cell or other fixed cell
+#   mbist       setup and hold repair with constraints/mbist.sdc, slow and
+#               fast corners
+#   shift       hold repair with constraints/shift.sdc, slow and fast corners
+#   egress      delay cells ahead of the egress pads, timed with the fast
+#               corner alone, as sign-off times the forwarded clock
+#   route       legalization, routing of the changed nets, fillers and
+#               antennas
 #
 # Sign-off's parasitics of the ECO database (ECO_SPEF_DIR) time every net
 # that the steps have not changed.
@@ -31,12 +39,17 @@ set egress_ports {tx_data* tx_valid tx_last rx_ready}
 set egress_delay_cell sg13g2_dlygate4sd3_1
 set egress_max_cells  2
 
-read_physical_views
-if {$step eq "egress"} {
-    read_timing_views fast
-} else {
-    read_timing_views {slow fast}
+# Clock-pin slew is judged at the typical corner, electrical limits at the
+# slow corner, and the forwarded clock with one corner alone.
+set step_corners [dict create clock typ electrical slow egress fast]
+set corners {slow fast}
+if {[dict exists $step_corners $step]} {
+    set corners [dict get $step_corners $step]
 }
+set corner_spef [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+
+read_physical_views
+read_timing_views $corners
 read_db $db_in
 set block [ord::get_db_block]
 file mkdir [file dirname $db_out]
@@ -104,15 +117,19 @@ proc eco_touched_nets {block path} {
 }
 
 proc read_mode {mode} {
-    global spef_dir step
+    global spef_dir corners corner_spef
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    if {$step eq "egress"} {
-        read_spef $spef_dir/fast_1p32V_m40C.spef
-    } else {
-        read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-        read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+    # Wire RC for the resizer's own checks; every net keeps sign-off's
+    # parasitics (see flow/eco.tcl)
+    set_estimates
+    if {[llength $corners] == 1} {
+        read_spef $spef_dir/[dict get $corner_spef $corners].spef
+        return
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef_dir/[dict get $corner_spef $corner].spef
     }
 }
 
@@ -130,12 +147,181 @@ proc routes_for_callback {} {
     global_route -congestion_iterations 50
 }
 
+# Worst rising or falling slew at a pin of the loaded corner
+proc pin_slew {name} {
+    set pin [sta::find_pin $name]
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc centre {iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+# Pins over a slew or capacitance limit, read from the timer's own report
+proc limit_violators {path} {
+    report_check_types -max_slew -max_capacitance -violators > $path
+    set pins {}
+    set in [open $path]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $in
+    return [lsort -unique $pins]
+}
+
 switch $step {
+    clock {
+        eco_snapshot_write $block $::env(ECO_SNAPSHOT)
+        read_mode func
+        remove_fillers
+        routes_for_callback
+        # A leaf net can reach registers across a macro, where its route
+        # detours round the macro's end (u_key0 and u_key1 read registers
+        # south of u_fresh, 389.6 ps in run 12). Its registers over the limit
+        # get a buffer of their own, placed at their centre, so the long wire
+        # ends on one buffer input.
+        set clock_slew_target 0.140
+        set clock_group_span  120.0
+        set over [dict create]
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(sdf|df)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set iterm [$inst findITerm CLK]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set slew [pin_slew [iterm_name $iterm]]
+            if {$slew > $clock_slew_target} {
+                dict lappend over [[$iterm getNet] getName] $iterm
+                puts [format "clock: %-48s %.3f ns" [iterm_name $iterm] $slew]
+            }
+        }
+        set count 0
+        set dbu [$block getDbUnitsPerMicron]
+        dict for {name iterms} $over {
+            # Registers farther apart than the span go to separate buffers
+            set groups [dict create]
+            foreach iterm $iterms {
+                lassign [[$iterm getInst] getLocation] x y
+                set key [expr {int($x / $dbu / $clock_group_span)}],[expr {int($y / $dbu / $clock_group_span)}]
+                dict lappend groups $key $iterm
+            }
+            dict for {key group} $groups {
+                set pins {}
+                foreach iterm $group {
+                    lappend pins [sta::find_pin [iterm_name $iterm]]
+                }
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins \
+                    -location [centre $group] \
+                    -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+                incr count
+            }
+        }
+        puts "clock: [dict size $over] nets over [expr {$clock_slew_target * 1000}] ps, $count buffers"
+    }
+    electrical {
+        read_mode func
+        remove_fillers
+        routes_for_callback
+        # Most misses are a weak driver on a net that detours round a macro
+        # row: a placement buffer or a hold delay cell whose load sits in a
+        # key or subkey channel. A buffer or inverter is sized up. Any other
+        # driver (a delay cell has no stronger variant) gets a buffer at its
+        # own location, which takes the long wire.
+        set report_path [file dirname $db_out]/electrical_violators.rpt
+        set inserted 0
+        set sized [dict create]
+        foreach name [limit_violators $report_path] {
+            set pin [sta::find_pin $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[string match sg13g2_IOPad* [get_property $cell ref_name]]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set driver_cell [get_cells -of_objects $driver]
+            set driver_name [get_full_name $driver_cell]
+            set master [get_property $driver_cell ref_name]
+            if {[string match sg13g2_IOPad* $master] || [dict exists $sized $driver_name]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master]} {
+                dict set sized $driver_name $master
+                continue
+            }
+            set inst [$block findInst $driver_name]
+            lassign [$inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_drive_$inserted -net_name eco_drive_net_$inserted
+            dict set sized $driver_name inserted
+            incr inserted
+            puts "electrical: $name over its limit, buffer behind $driver_name ($master)"
+        }
+        # Sizing comes after the last inserted buffer (EST-0104), one step at
+        # a time while a sized driver's net still misses.
+        set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+        set resize [dict filter $sized value sg13g2_*]
+        for {set round 1} {$round <= 3 && [dict size $resize] > 0} {incr round} {
+            dict for {driver_name master} $resize {
+                set next [lindex $steps [expr {[lsearch $steps $master] + 1}]]
+                replace_cell [sta::find_instance $driver_name] $next
+                puts "electrical: $driver_name $master -> $next (round $round)"
+            }
+            set resize [dict create]
+            foreach name [limit_violators $report_path] {
+                set pin [sta::find_pin $name]
+                if {$pin eq ""} {
+                    continue
+                }
+                set net [get_nets -of_objects $pin]
+                set driver [get_pins -of_objects $net -filter "direction == output"]
+                if {[llength $driver] != 1} {
+                    continue
+                }
+                set driver_cell [get_cells -of_objects $driver]
+                set master [get_property $driver_cell ref_name]
+                if {[dict exists $sized [get_full_name $driver_cell]] && [regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master]} {
+                    dict set resize [get_full_name $driver_cell] $master
+                }
+            }
+        }
+        puts "electrical: $inserted buffers, [expr {[dict size $sized] - $inserted}] drivers sized"
+        limit_violators $report_path
+    }
     mbist -
     shift {
-        if {$step eq "mbist"} {
-            eco_snapshot_write $block $::env(ECO_SNAPSHOT)
-        }
         read_mode $step
         # With both corners loaded the forwarded clock's latency mixes them,
         # as in the layout flow; the egress outputs have a step of their own.
@@ -144,6 +330,15 @@ switch $step {
         report_checks -path_delay min -group_path_count 3 -sort_by_slack
         remove_fillers
         routes_for_callback
+        # BIST has setup paths of its own. Hold cells that the functional and
+        # shift sessions put on scan_in[2] (0.85 ns of hold slack to spare
+        # in shift, run 12) leave it 0.54 ns short of the crossing bound in
+        # mbist, where its first register runs on core_clk; unbuffering and
+        # sizing take them back. The shift step that follows keeps its hold.
+        if {$step eq "mbist"} {
+            repair_timing -setup -setup_margin $hold_margin -skip_pin_swap -skip_buffering
+            report_checks -path_delay max -group_path_count 3 -sort_by_slack
+        }
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
         report_hold "$step after"
     }
