@@ -5,6 +5,8 @@
 SHELL        := /bin/bash
 BUILD        := build/aytos
 THREADS      ?= 8
+# --record renews runs/signoff.csv from the whole run
+SIGNOFF_FLAGS ?=
 SBOX_COLUMNS ?= 16
 RTL          := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -222,7 +224,7 @@ check-final-clock-gating: $(BUILD)/$(FINAL_STAGE)/aytos.odb
 # Every check runs, and the target fails if any one of them does
 signoff: views
 	status=0; \
-	signoff run signoff/aytos.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/aytos.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory handoff || { echo "MISS handoff"; status=1; }; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check IR_DIR=$(SIGNOFF_OUT)/ir || { echo "MISS $$check"; status=1; }; \
