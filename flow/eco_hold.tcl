@@ -403,4 +403,11 @@ switch $step {
     }
 }
 
+# New cells are legalized before the next step's routes: a hold buffer left
+# where the resizer put it, on an SRAM's pin edge, has no routing capacity
+# under it and stops the next global route (GRT-0116).
+if {$step ne "route"} {
+    detailed_placement
+}
+
 write_db $db_out
