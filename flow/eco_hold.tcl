@@ -38,6 +38,9 @@ set hold_margin 0.05
 set egress_ports {tx_data* tx_valid tx_last rx_ready}
 set egress_delay_cell sg13g2_dlygate4sd3_1
 set egress_max_cells  2
+# Sign-off read tx_data[6] 0.066 ns below this step's own figure (run 13),
+# which reads the kit's newer Liberty, so the egress margin is wider.
+set egress_margin     0.15
 
 # Clock-pin slew is judged at the typical corner, electrical limits at the
 # slow corner, and the forwarded clock with one corner alone.
@@ -363,7 +366,7 @@ switch $step {
                     continue
                 }
                 set slack [get_property [lindex $path 0] slack]
-                if {$slack >= $hold_margin} {
+                if {$slack >= $egress_margin} {
                     continue
                 }
                 incr failing
