@@ -11,9 +11,9 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-# The GDS stage (flow/gds.py) centres a 70 um bond pad 35 um outside the
-# outer edge of each pad cell.
-set bond_offset 35.0
+# The GDS stage (flow/gds.py) centres a 70 um bond pad 42 um outside the
+# outer edge of each pad cell, beyond 7 um of exit metal.
+set bond_offset 42.0
 set bond_size   70.0
 
 set supply_net [dict create sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS]
