@@ -24,6 +24,7 @@ CLEARANCE_UM = 5.0
 PIN_MARGIN_UM = 2.5
 CORE_SIDE_UM = 45.0
 CUT_UM, CUT_SPACING_UM, ENCLOSURE_UM = 0.9, 1.06, 0.5
+NOTCH_UM = 1.64
 
 
 def fail(text):
@@ -187,6 +188,71 @@ def via_for(width, height):
     return via
 
 
+# The ring already carries pdngen's vias where a core stripe lands on it. A
+# strap that lands on the same spot gets vias only beside them, since two cut
+# arrays on one spot merge into cuts wider than the single allowed width
+# (TV2.a) and leave cuts closer than their spacing (TV2.b).
+def net_vias(net):
+    boxes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                continue
+            via = box.getTechVia() or box.getBlockVia()
+            if any(shape.getTechLayer().getName() == CUT_LAYER for shape in via.getBoxes()):
+                boxes.append(rect(box))
+    return boxes
+
+
+def place_vias(swire, box, side, vias):
+    low, high = across(box, side)
+    box_depth = depth(box, side)
+    taken = []
+    for other in vias:
+        other_depth = depth(other, side)
+        if other_depth[1] <= box_depth[0] or other_depth[0] >= box_depth[1]:
+            continue
+        other_across = across(other, side)
+        taken.append((other_across[0] - dbu_of(CUT_SPACING_UM), other_across[1] + dbu_of(CUT_SPACING_UM)))
+    spans = []
+    start = low
+    for taken_low, taken_high in sorted(taken):
+        if taken_low > start:
+            spans.append((start, min(taken_low, high)))
+        start = max(start, taken_high)
+    if start < high:
+        spans.append((start, high))
+    placed = 0
+    for span in spans:
+        if cut_count(span[1] - span[0]) < 1:
+            continue
+        part = make_box(span, box_depth, side)
+        via = via_for(part[2] - part[0], part[3] - part[1])
+        odb.dbSBox_create(swire, via, (part[0] + part[2]) // 2, (part[1] + part[3]) // 2, "STRIPE")
+        vias.append(part)
+        placed += 1
+    return placed
+
+
+# A strap that ends just short of its own net's metal on the same layer
+# would leave a notch narrower than TM1.b allows, so it is carried over to
+# that metal.
+def close_notches(span, depth_range, layer, side, own):
+    low, high = span
+    for other_layer, box in own:
+        if other_layer != layer:
+            continue
+        box_depth = depth(box, side)
+        if box_depth[1] < depth_range[0] or box_depth[0] > depth_range[1]:
+            continue
+        box_across = across(box, side)
+        if 0 < low - box_across[1] < dbu_of(NOTCH_UM):
+            low = box_across[1]
+        if 0 < box_across[0] - high < dbu_of(NOTCH_UM):
+            high = box_across[0]
+    return (low, high)
+
+
 # -----------------------------------------------------------------------------
 # Strap placement
 # -----------------------------------------------------------------------------
@@ -225,7 +291,7 @@ def free_span(pin, reach, layer, side, blockers):
     return (middle - width // 2, middle - width // 2 + width)
 
 
-def strap(swire, name, pin_layer, pin, side, ring, blockers, join=None):
+def strap(swire, name, pin_layer, pin, side, ring, blockers, own, vias, join=None):
     ring_layer, ring_box = ring
     ring_depth = depth(ring_box, side)
     pin_depth = depth(pin, side)
@@ -233,15 +299,14 @@ def strap(swire, name, pin_layer, pin, side, ring, blockers, join=None):
     span = free_span(pin, reach, pin_layer, side, blockers)
     if span is None:
         return f"{name}: no free span of {MIN_STRAP_UM} um on {pin_layer}"
+    span = close_notches(span, (ring_depth[0], pin_depth[1]), pin_layer, side, own)
     shapes = [(pin_layer, make_box(span, (ring_depth[0], pin_depth[1]), side))]
     if join is not None:
         shapes.append((pin_layer, make_box((min(span[0], join[0]), max(span[1], join[1])), pin_depth, side)))
     for layer, box in shapes:
         odb.dbSBox_create(swire, tech.findLayer(layer), *box, "STRIPE")
-    if ring_layer != pin_layer:
-        box = make_box(span, ring_depth, side)
-        via = via_for(box[2] - box[0], box[3] - box[1])
-        odb.dbSBox_create(swire, via, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2, "STRIPE")
+    if ring_layer != pin_layer and not place_vias(swire, make_box(span, ring_depth, side), side, vias):
+        return f"{name}: no room for a via beside the ring's own"
     return None
 
 
@@ -278,6 +343,7 @@ for name, net in found.items():
     other = found["VSS" if name == "VDD" else "VDD"]
     shapes = net_shapes(net)
     blockers = [(layer, box) for layer, box, _, _ in net_shapes(other)]
+    vias = net_vias(net)
     swire = odb.dbSWire_create(net, "ROUTED")
     sides = ("north", "south", "east", "west")
     rings = {side: ring_on(shapes, side) for side in sides}
@@ -309,10 +375,7 @@ for name, net in found.items():
             if reach[1] > reach[0]:
                 odb.dbSBox_create(swire, tech.findLayer(layer), *make_box(across(box, side), reach, side), "STRIPE")
                 if ring_layer != layer:
-                    via_box = make_box(across(box, side), depth(ring_box, side), side)
-                    via = via_for(via_box[2] - via_box[0], via_box[3] - via_box[1])
-                    odb.dbSBox_create(swire, via, (via_box[0] + via_box[2]) // 2, (via_box[1] + via_box[3]) // 2,
-                                      "STRIPE")
+                    place_vias(swire, make_box(across(box, side), depth(ring_box, side), side), side, vias)
                 added[name, "bridged"] += 1
                 continue
         rail_layer = RING_LAYERS[0] if ring_layer == RING_LAYERS[1] else RING_LAYERS[1]
@@ -322,8 +385,9 @@ for name, net in found.items():
             problems.append(f"{name} strap at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f}) has no rail pin to join")
             continue
         inst, pin = rails[0]
-        problem = strap(swire, f"{name} on {inst.getName()}", rail_layer, pin, side, rings[side], blockers,
-                        join=across(box, side))
+        own = [(layer, box) for layer, box, _, _ in shapes]
+        problem = strap(swire, f"{name} on {inst.getName()}", rail_layer, pin, side, rings[side], blockers, own,
+                        vias, join=across(box, side))
         if problem:
             problems.append(problem)
         else:
@@ -347,7 +411,8 @@ for name, net in found.items():
             problems.append(f"{inst.getName()}: no core-side pin can reach the {name} ring")
             continue
         layer, pin = max(choices, key=lambda choice: RING_LAYERS.index(choice[0]))
-        problem = strap(swire, inst.getName(), layer, pin, side, rings[side], blockers)
+        own = [(layer, box) for layer, box, _, _ in shapes]
+        problem = strap(swire, inst.getName(), layer, pin, side, rings[side], blockers, own, vias)
         if problem:
             problems.append(problem)
         else:
