@@ -25,3 +25,14 @@ set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2
 set_disable_timing -from CLK -to GCLK [get_cells {u_core.u_fbuf*.g_b_mux.u_clock_mux.u_gate_a.u_icg}]
 
 source constraints/ports.sdc
+
+# -----------------------------------------------------------------------------
+# Scan input of chain 2
+# -----------------------------------------------------------------------------
+# The chain's first register sits in the frame buffer's port B, which runs on
+# core_clk in BIST, so the pin is budgeted against core_clk like the core
+# chains' inputs. Against rx_clk it was bounded as a crossing with no clock
+# latency, and the hold delay that shift needs on it (2.2 ns at the slow
+# corner) left it 0.29 ns over that bound.
+set_input_delay  -clock core_clk -max 4.0 [get_ports {scan_in[2]}]
+set_input_delay  -clock core_clk -min 1.0 [get_ports {scan_in[2]}]
