@@ -12,7 +12,7 @@ failing case. Rows R1 to R16 come from that review. Rows R17 to R20 come from
 a second review of the changed plan. Rows R21 and R22 are counterexamples
 found by the Murphi models of the ordering rules, and row R23 came from the
 reset runs of the testbench. Rows R24 to R29 came from the layout runs and
-the sign-off checks of the first full pass, and rows R30 to R36 from the
+the sign-off checks of the first full pass, and rows R30 to R39 from the
 closure of its misses. The plan was fixed as each row states, and the
 Aytos-CSE specification and interface specification describe the fixed
 design.
@@ -69,7 +69,7 @@ that does not exist yet is marked (planned).
        over a skipped payload too.
      - egress read-range assertion in every bench run,
        ``+test=backpressure`` at one set of clock phases, ``signoff``
-       crossings (layout run, not yet made)
+       crossings (run 14)
    * - R4
      - A verify frame fetched under the old key committed after a key load had
        cleared freshness, so the new key's frames were rejected for thousands
@@ -124,14 +124,14 @@ that does not exist yet is marked (planned).
        end or abort of BIST.
      - ``+test=bist`` (start refused with frames held and streaming, a pass
        when idle, a core reset during BIST), ``signoff`` gatesim on the final
-       netlist (layout run, not yet made)
+       netlist (run 14)
    * - R9
      - A scan chain hopped from ``rx_clk`` to ``ring_clk``, which are
        asynchronous in all modes, so the hop was not timed.
      - minor
      - One chain per clock domain, and no chain crosses a clock.
-     - scan shift script (planned), ``shift`` closes at the trial placement
-       (run 02), ``signoff`` slack in ``shift`` (layout run, not yet made)
+     - ``make check-scan-shift`` on the final netlist, ``shift`` closes at
+       the trial placement (run 02), ``signoff`` slack in ``shift`` (run 14)
    * - R10
      - At about 0.50 mm\ :sup:`2` of cells, the candidate 1,650 by 1,700 um
        core gave 46% utilization against 53%.
@@ -140,14 +140,14 @@ that does not exist yet is marked (planned).
        sets the die height, and the key and subkey pairs sit face to face so
        that no macro row exceeds about 1,470 um.
      - floorplan check in CI on the trial placement, utilization script on
-       the final layout (layout run, not yet made)
+       the final layout (run 14, 54.6%)
    * - R11
      - No output pad meets its Liberty capacitance limit at 8 pF (2.63 pF for
        the 30 mA pad, 2.10 pF for the 16 mA pad at the slow corner).
      - serious
      - All outputs use the 30 mA pad, whose pad pin is held to the range of
        its delay tables, which reach 30 pF.
-     - ``signoff`` electrical (layout run, not yet made)
+     - ``signoff`` electrical (run 14)
    * - R12
      - The buffer macro times its read data from ``B_CLK`` alone, so with
        ``B_CLK`` on ``rx_clk`` the BIST compare on ``core_clk`` was an untimed
@@ -156,7 +156,8 @@ that does not exist yet is marked (planned).
      - A glitch-free clock mux in the wrapper drives ``B_CLK`` and
        ``B_BIST_CLK``, selected by case analysis in each mode, and each
        wrapper registers its read data.
-     - ``signoff`` slack in ``mbist`` (layout run, not yet made)
+     - ``signoff`` slack in ``mbist`` (run 14; its one miss is row R39's
+       scan input)
    * - R13
      - Reading freshness in verdict cycle 1 left about 2.1 ns after the
        memory's 5.4 ns clock-to-output and OCV, against about 2.3 ns of
@@ -166,8 +167,7 @@ that does not exist yet is marked (planned).
        the compare.
      - verdict assertion of at most 5 cycles in every bench run,
        ``model/murphi/verdict.m``, ``func`` closes at the trial placement
-       (run 02), ``signoff`` slack at the slow corner (layout run, not yet
-       made)
+       (run 02), ``signoff`` slack at the slow corner (run 14)
    * - R14
      - The cell estimate left out known cells. A reference AES-128 with 20
        S-boxes takes about 13,400 cells on this kit, and the SRAM inputs need
@@ -176,13 +176,13 @@ that does not exist yet is marked (planned).
      - The AES estimate is 13,500 cells, about 32,000 in all, and hold delay
        on the timed SRAM address and data pins is expected at layout.
      - first synthesis (run 01), which set ``SBOX_COLUMNS`` to 16, hold
-       repair on the final layout (layout run, not yet made)
+       repair on the final layout (run 14)
    * - R15
      - The spare-cell distance was not defined. On a 280 um grid a cell lies
        198 um from a group in a straight line but 280 um along routes.
      - minor
      - The distance is measured along the routing axes, on a 200 um grid.
-     - spare-distance script (layout run, not yet made)
+     - spare-distance script (run 14, 150.1 um)
    * - R16
      - The 30 mA pad falls in 1.37 ns and rises in 1.73 ns into 8 pF, so a
        falling egress bit reaches its pin ahead of the edge-aligned ``tx_clk``
@@ -190,7 +190,8 @@ that does not exist yet is marked (planned).
      - minor
      - Hold repair adds delay on the egress outputs, and the minimum output
        delay is timed.
-     - ``signoff`` slack at the fast corner (layout run, not yet made)
+     - ``signoff`` slack at the fast corner (run 14, egress outputs +0.139
+       ns)
    * - R17
      - Egress valid and ready were judged on two clocks. The chip saw
        ``tx_ready`` on ``rx_clk`` and the host saw ``tx_valid`` on
@@ -359,7 +360,7 @@ that does not exist yet is marked (planned).
      - serious
      - Electrical repair runs a second time at placement with their case
        analysis lifted.
-     - run 11, signoff ``electrical`` (layout run, not yet made)
+     - runs 11 and 14, signoff ``electrical``
    * - R34
      - The 40 um halo and the channel blockage kept every buffer out of reach
        of the read-data pins of ``u_key1`` and ``u_hkey1`` (up to 245.6 fF
@@ -367,8 +368,7 @@ that does not exist yet is marked (planned).
      - minor
      - A 10 um halo on the channel faces and a buffer beside every signal pin
        of the four 256x64 macros.
-     - run 11, ``make check-floorplan``, signoff ``electrical`` (layout run,
-       not yet made)
+     - run 11, ``make check-floorplan``, signoff ``electrical`` (run 14)
    * - R35
      - Gated subtree roots drove 32 clock sinks against the kit's fanout limit
        of 8, leaf buffers drove registers over long wires (157.6 ps), and with
@@ -377,14 +377,43 @@ that does not exist yet is marked (planned).
      - serious
      - Clock nets split to 8 loads by location, a buffer beside every register
        group of a slow net, chains of a root gate on its own registers' nets.
-     - run 11, signoff ``clocks`` and ``electrical`` (layout run, not yet
-       made)
+     - runs 11 and 14, signoff ``clocks`` and ``electrical``
    * - R36
      - Hold in ``shift`` and ``mbist`` was repaired only by the final ECO.
      - minor
      - A hold session per test mode after the clock trees and before detailed
        routing (``flow/hold_mode.tcl``).
-     - run 11, signoff ``slack`` (layout run, not yet made)
+     - runs 11 and 14, signoff ``slack``
+   * - R37
+     - Nets from the logic into the key channel, and a leaf clock net from
+       the channel to key read-data registers south of ``u_fresh``, detour
+       round the east end of the west macro column, which the estimates of
+       placement and the clock trees cross in a straight line (389.6 ps of
+       clock-pin slew, 11 slew and 8 capacitance misses at the route stage).
+     - minor
+     - ECO steps on sign-off's parasitics of the routed chip: a buffer beside
+       the registers of a clock net over the slew limit, drivers sized up and
+       a buffer behind a delay cell that drives such a net.
+     - runs 13 and 14, signoff ``clocks`` and ``electrical``
+   * - R38
+     - A pad strap that lands on the core ring over a core TopMetal1 stripe
+       put its TopVia2 array on pdngen's, with the cuts offset (96 cuts over
+       the single allowed width, 80 spacings under 1.06 um), and one ended
+       1.07 um short of a stripe (TM1.b).
+     - serious
+     - Strap vias only beside the ring's own, and a strap carried onto a
+       stripe that it would leave a notch against.
+     - runs 13 and 14, signoff ``drc`` (fix in the grid stage, next full
+       build)
+   * - R39
+     - In ``mbist`` the first register of chain 2 runs on ``core_clk``, so
+       ``scan_in[2]`` with its ``rx_clk`` budget was bounded as a crossing
+       with no clock latency counted, while shift hold at the slow corner
+       needs 2.2 ns of delay on the same path (-0.287 ns).
+     - minor
+     - ``scan_in[2]`` is budgeted against ``core_clk`` in ``mbist``.
+     - runs 13 and 14, signoff ``slack`` in ``mbist`` (fix in the
+       constraints, next full build)
 
 
 3 Checked and found sound

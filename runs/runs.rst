@@ -20,6 +20,8 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 10   re-timing      74f7052      -0.808    n/a       -0.208      n/a       n/a  as run 06
 11   global route   9ef162c      +0.07     0.00      +0.02       0         n/a  not kept
 12   route [g]      f3b2c4c      -0.541    n/a       -0.147      0         0    1,006,903
+13   gds, sign-off  bb40c6a [h]  -0.287    -0.287    -0.016      0         180  1,008,545
+14   gds, sign-off  14a32d9 [i]  -0.287    -0.287    +0.066      0         180  1,008,627
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -51,3 +53,13 @@ Note g. The closing build's seventh attempt, judged at its route stage by
 sign-off (``--only``, before the ECO stages): worst setup is in ``mbist``
 and worst hold on the egress outputs; ``func`` setup at the slow corner is
 +0.315 ns. DRC is the router's count; see the run 12 record.
+
+Note h. The closing build of run 12 taken on through its ECO stages, the
+merged GDS and a whole sign-off run; the ECO stages ran at commit 9814148.
+WNS, TNS and hold are sign-off's worst over every mode and corner (setup in
+``mbist``, hold on the egress outputs); ``func`` setup at the slow corner is
++0.322 ns. DRC is the kit's decks on the merged GDS; see the run 13 record.
+
+Note i. Release 1.0: run 13's stages through ``eco`` with the ``eco_hold``
+stage made again; sign-off's worst over every mode and corner, and the kit's
+decks on the merged GDS. See the run 14 record.

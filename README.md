@@ -10,80 +10,74 @@ and channel setup load over a register ring. The chip is one flat level,
 `aytos`, in IHP SG13G2 at 117.5 MHz, with about 31,000 cells and eight SRAM
 macros inside a 76-pad ring.
 
-![Merged GDS of the routed chip, run 06](runs/aytos_gds.png)
+![Merged GDS of release 1.0, run 14](runs/aytos_gds.png)
 
 The specification is `doc/plan.rst`, the port and register behaviour
 `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
 Chip integration and the package team find the pad list, outline, supplies
 and spare cells in `doc/integration.rst`; the scan and BIST procedures for
-the test team are in `doc/test.rst`.
+the test team are in `doc/test.rst`. Release 1.0 is described in
+`doc/release.rst`.
 
 Status
 ------
 
-The design is **not signed off**. The last whole `signoff run` is that of
-the first full pass (run 06, layout at commit 124e785): SIGNOFF FAIL with
-25 checks passed and `routing`, `drc`, `slack`, `clocks` and `electrical`
-failed. Every miss found there has since been worked at its cause, each in
-a run of its own (runs 07 to 11 in `runs/`), and the closing build that
-judges them together on one layout is in progress (section "Closing build"
-below). Until it has run, the figures below come from the run that each row
-names, and a fix shown only on a copy or at an early stage is marked so.
+Release 1.0 is the build of run 14, from commit 14a32d9, and it is **not
+signed off**. The whole sign-off run on it gives
+`SIGNOFF OPEN aytos (not signed off): 27 passed; open: routing, drc, slack`,
+and `signoff run --release` on the same build gives `SIGNOFF FAIL` with the
+same three checks failed, since a release run allows no open row. The open
+rows of `signoff/pending` are the following.
+
+- `aytos:drc:rule/TV2.a`, `TV2.b` and `TM1.b`: 180 markers of the kit's
+  decks where VSS pad straps meet the north and south core rings.
+- `aytos:slack:setup/mbist/*`: -0.287 ns on one path from `scan_in[2]` in
+  `mbist`, where the pin carries no data.
+- `aytos:routing:top_layer`, a `tool:` row: sign-off counts the signal pads'
+  TopMetal2 bond pins against the Metal5 limit, and `make check-top-layer`
+  stands in.
+
+Two later commits fix the causes of the DRC and `mbist` rows in the flow:
+the pad straps' vias and notches (9f047c2) and the BIST-mode budget of
+`scan_in[2]` (9aee506). Both change stages that every later stage depends
+on, and neither has been through a full build. The commits after them
+change only documents, run records and `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit db9d58e, which added the root
 clock gates (run 07) because idle power was 22.47% of full load against 15%.
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
 
-The table gives each target with its best measured figure.
+The table gives each target with its figure on the release build (run 14,
+commit 14a32d9) unless the row names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.315 ns on the closing build's routed stage, before its ECO stages (run 06: +0.198 ns) | run 12, sign-off `--only` on the route stage | met at route |
-| Setup in `shift` and `mbist`, every corner | WNS >= 0 | -0.541 ns in `mbist` at the slow corner, one path from `scan_in[2]` to a scan-data pin; every other mode and corner met | run 12, route stage | **miss** (listed in `signoff/pending`) |
-| Hold, every mode and corner | >= 0 | -0.147 ns on the egress outputs and -0.001 ns at one SRAM input (fast) at the route stage, which the two ECO stages repair; run 06 with its hold ECO: +0.057 ns everywhere | run 12 route stage; run 06 (commit 1d6c55e) | open: the ECO stages of run 12 have not run |
-| Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench, workload run, RTL db9d58e | met at RTL |
-| Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench, RTL db9d58e | met at RTL |
-| Cells | about 31,000 | 31,000 (Yosys statistics, 76 pads and 8 SRAMs included) | closing build's synthesis, RTL db9d58e | met |
-| Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% at the route stage (cells 1,006,903 um2 and macros 798,416 um2 over 3,307,633 um2) | run 12, `check_utilization.tcl` | met at route |
-| Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | floorplan, unchanged since run 03 | met |
-| Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | run 07, `check_clock_gating.tcl` on synthesis | met |
-| Memory BIST | passes on the final netlist | passes on all eight SRAMs (`gatesim` 18 of 18) on the run 06 netlist and on the clock-tree netlist of run 07 | run 06, run 07 | met on run 06; closing build open |
-| Scan shift | every chain shifts | 4 chains of 3,050 / 3,050 / 1,198 / 326 flops, 0 errors | run 06, `make check-scan-shift` | met on run 06 |
-| X after reset | no control output unknown | none, on RTL and the netlist | run 06, run 07, `make check-xreset` | met |
-| Static IR drop | 1.6% at the workload's power | 0.179% on VDD, 0.146% on VSS at 37.2 mW, fed at the ten core supply pads | run 09 (run 06 layout with the pad straps added to a copy) | met on the copy; closing build open |
-| Current density | under 70% of the DC limit | 21.9% worst (Metal1, VSS) | run 09, `make check-current` | met on the copy |
-| Idle power | at most 15% of full load | 8.55% (3.715 of 43.456 mW) on the routed stage with sign-off's parasitics; run 06: 22.47% | run 12, `make check-idle-power` on the route stage | met at route |
-| Spare cells | within 200 um | 151.6 um worst, 121 groups | run 06, `make check-spares` | met on run 06 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no run closer | run 06, `make check-tm2` | met on run 06 |
-| Antennas | no violation | none (sign-off `antenna`); the strict deck finds two SRAM address nets at 262.9 against 220 | run 06, run 08 | strict check open until the SRAM diodes are routed |
-| Signal routing layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5; sign-off counts the 58 signal pads' TopMetal2 bond pins | run 09, `make check-top-layer` | met by the project's check; sign-off row is a `tool:` row |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 11 pins over the slew limit (worst 0.794 ns against 0.595 ns), up to 8 over capacitance (395.3 fF against 300 fF), none over fanout; run 06: 1,373, 77 and 6 | run 12, sign-off `electrical` on the route stage | **miss** |
-| Clock slew | 150 ps | 389.6 ps at 8 of 7,627 clock pins (typical corner, key SRAM read-data registers); run 06: 157.6 ps at 4 pins | run 12, sign-off `clocks` on the route stage | **miss** |
-| DRC and LVS | clean on the merged GDS | no marker from the kit's main, extra-rule and density decks; LVS 25 of 25 | run 08 (run 06 layout streamed with the new fill and bond pads), sign-off `drc`, `lvs` | met on run 08 |
-| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6 | run 07 (clock-tree database) | met |
-| Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | RTL db9d58e, sign-off `coverage` | met |
-| Mutants | 85% of 30 and 70% of 20 | 86.7% and 80% | RTL db9d58e, sign-off `mutants` | met |
-
-Closing build
--------------
-
-The closing build is one `make signoff THREADS=8` in a clean clone, from an
-empty `build/`, on the frozen RTL with every fix of runs 07 to 11 (run 12 in
-`runs/`). Its first session stopped six times at a stage, and each cause was
-fixed in the flow at that stage before make went on: the clock balancing
-with nested root gates, global-route capacity at the ends of `u_fresh`, a
-sizing step that broke the parasitics state, the diodes at the SRAM inputs,
-`u_fresh` moved under the key pair because no route crosses an SRAM from
-north to south (global-route setup -2.84 ns before, +0.13 ns after), and tie
-cells shared by eight loads (utilization 55.6% before, 54.2% after). The
-seventh attempt, from commit f3b2c4c, routed with no overflow, no router
-violation and no antenna, and sign-off judged its route stage with `--only`
-ahead of the ECO stages (table above, run 12). Its ECO stages, the merged
-GDS, the whole `signoff run`, the hand-off views and the project's checks
-did not run in this session. Commits after f3b2c4c change only documents,
-run records and `signoff/pending`; CI (`.ci/run` in a clean clone with an
-empty HOME) passed at f3b2c4c in about 12 minutes.
+| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.288 ns (run 06: +0.198 ns) | sign-off `slack` | met |
+| Setup in `shift` and `mbist`, every corner | WNS >= 0 | -0.287 ns in `mbist` at the slow corner on one path from `scan_in[2]`, which carries no data in `mbist`; every other mode and corner met, `shift` +3.614 ns at the slow corner | sign-off `slack` | **miss** (pending row; fix in commit 9aee506, not yet built) |
+| Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.066 ns worst (an ingress FIFO scan path at the fast corner; egress outputs +0.139 ns) | sign-off `slack` | met |
+| Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench workload run, sign-off `bench` | met |
+| Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench | met |
+| Cells | about 31,000 | 30,974 at synthesis, 30,913 logic cells in the final netlist (sign-off `size`) | sign-off `size` | met |
+| Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% (cells 1,008,627 um2 and macros 798,416 um2 over 3,307,633 um2) | `make check-utilization` | met |
+| Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | sign-off `placement` and `goals` | met |
+| Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | `make check-final-clock-gating` | met |
+| Memory BIST | passes on the final netlist | passes on all eight SRAMs in four runs on the final netlist (`gatesim` 18 of 18) | sign-off `gatesim` | met |
+| Scan shift | every chain shifts | 4 chains of 3,052, 3,051, 1,198 and 326 flops, 0 errors; the chain-integrity vectors pass | `make check-scan-shift`, `check-scan-vectors` | met |
+| X after reset | no control output unknown | none, on RTL and the final netlist | `make check-xreset` | met |
+| Static IR drop | 1.6% at the workload's power | 0.198% on VDD, 0.169% on VSS, fed at the ten core supply pads | sign-off `ir` | met |
+| Current density | under 70% of the DC limit | 28.2% worst (Metal1, VSS) | `make check-current` | met |
+| Idle power | at most 15% of full load | 8.54% (3.71 of 43.47 mW); run 06: 22.47% | `make check-idle-power` | met |
+| Spare cells | within 200 um | 150.1 um worst, 121 groups | `make check-spares` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 5.000 um | `make check-tm2` | met |
+| Antennas | no violation | none (sign-off `antenna`); the kit's strict deck finds none over 220 | sign-off `antenna`, `make check-antenna-strict` | met |
+| Signal routing layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5; sign-off counts the 58 signal pads' TopMetal2 bond pins | `make check-top-layer` | met by the project's check; sign-off row is a `tool:` row |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over any limit in any mode or corner; run 06: up to 1,382 slew pins | sign-off `electrical` | met |
+| Clock slew | 150 ps at the typical corner | 142.0 ps worst of 7,627 clock pins; run 06: 157.6 ps | sign-off `clocks` | met |
+| DRC and LVS | clean on the merged GDS | 180 DRC markers where VSS pad straps meet the north and south core rings (TM1.b, TV2.a, TV2.b); LVS 25 of 25 | sign-off `drc`, `lvs` | **DRC miss** (pending rows; fix in commit 9f047c2, not yet built) |
+| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off | met |
+| Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | sign-off `coverage` | met |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% and 80% | sign-off `mutants` | met |
 
 Building and testing
 --------------------
@@ -103,20 +97,23 @@ lock,design,bench,coverage,mutants,faults` (coverage must reach 90% of lines
 and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan and clock-gating checks (each with a planted fault that it must
-catch) and `signoff run --early` on the placed database. It took about 12
-minutes in a clean clone on this machine at commit 4963fbb.
+catch) and `signoff run --early` on the placed database. It took 24 minutes
+in a clean clone with an empty HOME at commit 9aee506, beside two sign-off
+runs on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
-with antenna repair, the two timing ECO stages against sign-off's own
-parasitics (`flow/eco.tcl`, `flow/eco_hold.tcl`) and the merged GDS
+with antenna repair, the two ECO stages against sign-off's own parasitics
+(`flow/eco.tcl` for timing; `flow/eco_hold.tcl` for clock-pin slew, slew
+and capacitance, the test modes and the egress outputs) and the merged GDS
 (`flow/gds.py`, `flow/fill.py`). It then runs the whole `signoff run` into
 `build/signoff/aytos`, builds the hand-off views with `make handoff` (merged
 GDS, abstract LEF, Liberty per corner, netlist with and without supplies,
 sign-off's SPEF per corner, SDC per mode, each read back by the tool that
 uses it, listed with sha256 in `build/aytos/handoff/manifest.txt`), and runs
 the project's own checks, each with the planted fault that it must catch. It
-fails if any of them fails:
+fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also
+renews `runs/signoff.csv`, as the release build did:
 
 | Check | Target | Script |
 |---|---|---|
@@ -153,21 +150,35 @@ Open items
 
 Each sign-off miss stands in `signoff/pending` with its figure and cause.
 
-- **The closing build has not yet run whole.** Its routed stage was judged
-  with `--only` (run 12); the ECO stages, GDS, whole run, hand-off views and
-  project checks are next.
-- **Clock slew and electrical.** On the routed stage, 8 clock pins of the key
-  SRAM read-data registers reach 389.6 ps at the typical corner, 11 pins
-  (the `u_fresh` BIST inputs among them) are over their slew limit and up to
-  8 buffer outputs over 300 fF.
-- **BIST-mode setup** misses by 0.541 ns on one path from `scan_in[2]` to a
-  scan-data pin that runs on the core clock in `mbist`, where `scan_en` is 0
-  and the path carries no data; the exception and its reason are still to be
-  written.
-- **Idle power** is 8.55% of full load on the routed stage, from 22.47% on
-  run 06; full-load power rose by 6.3 mW, mostly in the balance chains of
-  the gated subtrees (the core clock's latest subtree arrives 4.0 ns after
-  the pad). The figure on the final stage is still to be taken.
+- **DRC on the merged GDS.** 180 markers of TM1.b, TV2.a and TV2.b,
+  all where VSS pad straps meet the north and south core rings. At eight
+  landings over a core TopMetal1 stripe the strap's TopVia2 array overlaps
+  pdngen's with its cuts offset, and four strap ends stop 1.07 um short of a
+  stripe (runs 13 and 14). `flow/pad_straps.py` now puts its vias beside the ring's
+  own and carries a strap onto such a stripe (commit 9f047c2); on the same
+  scan database the grid stage draws no close cut pair and no notch, but the
+  change reruns the layout from the grid and has not been through the kit's
+  decks.
+- **BIST-mode setup** misses by 0.287 ns on the path from `scan_in[2]` to
+  the scan-data pin of `u_core.u_fbuf0.b_addr_q[7]`, which runs on
+  `core_clk` in `mbist`. Against its `rx_clk` budget the path is bounded as a
+  crossing with no clock latency, while hold in `shift` at the slow corner
+  needs 2.2 ns of delay on it. The pin is now budgeted against `core_clk` in
+  `mbist` (commit 9aee506), which every stage reads, so the next build starts
+  from the floorplan.
+- **Signal routing top layer.** Sign-off counts the 58 signal ports, which
+  are the pads' TopMetal2 bond pins, against Metal5; `make check-top-layer`
+  stands in (the `tool:` row).
+- **Slew and clock slew rest on the ECO stage.** The clock-pin slew and
+  electrical misses of the routed stage (nets that detour round the west
+  macro column, which the placement and clock-tree estimates cross in a
+  straight line) are repaired by the `clock` and `electrical` steps of
+  `flow/eco_hold.tcl`, not yet in the stages that make them.
+- **Supply current per pad.** On the release build `scripts/pad_current.py`
+  finds 36.30 of the net's 36.33 mA of VDD through the five VDD pads but
+  only 34.74 mA of VSS through the VSS pads, and fails, so the table in
+  `doc/integration.rst` is still that of run 09. The missing 1.6 mA is not
+  yet explained.
 - **Root gates kept running.** No bench test fails if the root gates' enable
   sticks at 1, since that costs only power: the bench cannot reach inside
   the design, and `gatesim` runs the same bench on the flat netlists. Two
@@ -181,8 +192,9 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   Liberty (revision 0.1.3) and the flow reads the kit's (0.1.4). On the same
   parasitics the flow reads setup 0.21 ns worse than sign-off (run 10), and
   the hand-off views, written from the kit's Liberty, read `func` setup
-  -0.010 ns where sign-off's run read +0.175 ns on the same stage. The
-  kit's views are kept, since the flow uses only the kit.
+  +0.076 ns at the slow corner where sign-off read +0.288 ns on the same
+  database (run 14). The kit's views are kept, since the flow uses only the
+  kit.
 - Four drawn mutants survive because nothing at the ports can show them: a
   held SRAM read register that no consumer reads outside its valid cycle,
   the clock multiplexer's interlock (only acts while the SRAM clocks are
