@@ -15,7 +15,8 @@ by ``make`` from committed files on that build, and none is committed.
 The build is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
 clone of the repository. Its stages through ``eco`` carry over from the
 closing build of runs 12 and 13, whose inputs they share byte for byte, so
-make did not run them again (run 14 record, section 1). The
+make did not run them again (run 14 record, section 1, which also gives
+the commit that make started from). The
 ``eco_hold`` stage, the merged GDS, the whole sign-off run, the hand-off
 views and the project's checks ran at the release commit.
 ``signoff run signoff/aytos.toml --release`` ran on the same build beside

@@ -26,8 +26,10 @@ Release 1.0 is the build of run 14, from commit 14a32d9, and it is **not
 signed off**. The whole sign-off run on it gives
 `SIGNOFF OPEN aytos (not signed off): 27 passed; open: routing, drc, slack`,
 and `signoff run --release` on the same build gives `SIGNOFF FAIL` with the
-same three checks failed, since a release run allows no open row. The open
-rows of `signoff/pending` are the following.
+same three checks failed, since a release run allows no open row. `make
+signoff` itself ended with status 0: every project check of the table below
+passed, and the sign-off command reported its open rows. The open rows of
+`signoff/pending` are the following.
 
 - `aytos:drc:rule/TV2.a`, `TV2.b` and `TM1.b`: 180 markers of the kit's
   decks where VSS pad straps meet the north and south core rings.
