@@ -60,7 +60,7 @@ commit 14a32d9) unless the row names another run.
 | Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.066 ns worst (an ingress FIFO scan path at the fast corner; egress outputs +0.139 ns) | sign-off `slack` | met |
 | Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench workload run, sign-off `bench` | met |
 | Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench | met |
-| Cells | about 31,000 | 30,974 at synthesis, 30,913 logic cells in the final netlist (sign-off `size`) | sign-off `size` | met |
+| Cells | about 31,000 | 30,974 at synthesis; sign-off's `size` check counts 30,913 | sign-off `size` | met |
 | Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% (cells 1,008,627 um2 and macros 798,416 um2 over 3,307,633 um2) | `make check-utilization` | met |
 | Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | sign-off `placement` and `goals` | met |
 | Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | `make check-final-clock-gating` | met |
