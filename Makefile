@@ -121,27 +121,34 @@ HOLD_SPEF    = $(HOLD_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 $(HOLD_SPEF): $(BUILD)/eco/aytos.odb
 	$(call stage_parasitics,eco,$(HOLD_SIGNOFF))
 
+HOLD_STEPS   = clock electrical mbist shift egress route
+
 $(BUILD)/stamps/eco_hold: FORCE
-	@$(STAMP) $@ $(BUILD)/eco/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_steps.sh flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/eco/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_steps.sh flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc <(echo $(HOLD_STEPS))
 
 $(BUILD)/eco_hold/aytos.odb: $(BUILD)/eco/aytos.odb $(BUILD)/stamps/eco_hold $(HOLD_SPEF)
-	ECO_SPEF_DIR=$(HOLD_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_hold $< \
-	    clock electrical mbist shift egress route
+	ECO_SPEF_DIR=$(HOLD_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_hold $< $(HOLD_STEPS)
 
 # Hold in every mode once more, against sign-off's parasitics of the hold ECO
 # database. The clock step's buffers are timed there on estimates, and their
-# routed nets left 4 hold misses of up to 54 ps behind in run 15.
+# routed nets left 4 hold misses of up to 54 ps behind in run 15. Slew and
+# capacitance are judged again first: the hold stage's route step routes
+# nets again after its electrical step, and one of them (u_fresh's BIST
+# address, with a sixth antenna diode) reached sign-off 28 ps over the slew
+# limit in run 16.
 FIX_SIGNOFF = build/signoff/eco_hold_parasitics
 FIX_SPEF    = $(FIX_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(FIX_SPEF): $(BUILD)/eco_hold/aytos.odb
 	$(call stage_parasitics,eco_hold,$(FIX_SIGNOFF))
 
+FIX_STEPS   = electrical func mbist shift route
+
 $(BUILD)/stamps/eco_fix: FORCE
-	@$(STAMP) $@ $(BUILD)/eco_hold/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_steps.sh flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/eco_hold/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_steps.sh flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc <(echo $(FIX_STEPS))
 
 $(BUILD)/eco_fix/aytos.odb: $(BUILD)/eco_hold/aytos.odb $(BUILD)/stamps/eco_fix $(FIX_SPEF)
-	ECO_SPEF_DIR=$(FIX_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_fix $< func mbist shift route
+	ECO_SPEF_DIR=$(FIX_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_fix $< $(FIX_STEPS)
 
 floorplan: $(BUILD)/floorplan/aytos.odb
 scan:      $(BUILD)/scan/aytos.odb

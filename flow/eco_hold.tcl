@@ -206,9 +206,14 @@ proc limit_violators {path} {
     return [lsort -unique $pins]
 }
 
+# The first step of a stage records the database that it starts from, which
+# the route step compares with to find the nets to route again.
+if {$step ne "route" && ![file exists $::env(ECO_SNAPSHOT)]} {
+    eco_snapshot_write $block $::env(ECO_SNAPSHOT)
+}
+
 switch $step {
     clock {
-        eco_snapshot_write $block $::env(ECO_SNAPSHOT)
         read_mode func
         remove_fillers
         routes_for_callback
@@ -340,10 +345,6 @@ switch $step {
     func -
     mbist -
     shift {
-        # The first step of a stage records the database it starts from
-        if {![file exists $::env(ECO_SNAPSHOT)]} {
-            eco_snapshot_write $block $::env(ECO_SNAPSHOT)
-        }
         read_mode $step
         # With both corners loaded the forwarded clock's latency mixes them,
         # as in the layout flow; the egress outputs have a step of their own.
