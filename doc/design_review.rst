@@ -452,9 +452,12 @@ that does not exist yet is marked (planned).
        28 ps over the slew limit after the last step that judges slew.
      - serious
      - Sign-off's parasitics are read again after every global routing in
-       ``flow/eco.tcl`` and ``flow/eco_hold.tcl``.
+       ``flow/eco.tcl`` and ``flow/eco_hold.tcl``, and the final stage
+       ``eco_fix`` judges slew and capacitance again before its hold steps.
      - run 16 (the miss, and the same session with the parasitics read
-       again); the fix (commit 06c3720) not yet in a build
+       again); run 17 (no hold buffer in the ``shift`` step, 514 nets routed
+       again instead of 5,380, the BIST address driver sized up by
+       ``eco_fix``, signoff ``electrical`` with no pin over)
 
 3 Checked and found sound
 =========================

@@ -2,35 +2,41 @@
 Aytos-CSE release notes
 =======================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
-Release 1.1 of Aytos-CSE is the chip built by run 16, with its layout
-stages at commit f82a857 and its sign-off, hand-off views and project checks
-at commit 73c4daa. It is **not signed off**. The whole sign-off run on that
-build gives ``SIGNOFF OPEN`` with two checks open under the rows of section
-4, and ``signoff run --release`` on the same build gives ``SIGNOFF FAIL``,
-since a release run allows no open row::
+Release 1.2 of Aytos-CSE is the chip built by run 17, with its layout
+stages from the first ECO stage to the merged GDS at commit 6e954f3 and its
+sign-off, hand-off views and project checks at commit 496ba56. It is **not
+signed off**. The whole sign-off run on that build gives ``SIGNOFF OPEN``
+with one check open under the ``tool:`` row of section 4, and ``signoff run
+--release`` on the same build gives ``SIGNOFF FAIL``, since a release run
+allows no open row::
 
-    SIGNOFF OPEN aytos (not signed off): 28 passed; open: routing, electrical
-    SIGNOFF FAIL aytos (not signed off): 29 passed; failed: routing, electrical
+    SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing
+    SIGNOFF FAIL aytos (not signed off): 30 passed; failed: routing
 
 Every view of the hand-off package was made by ``make`` from committed files
 on that build, and none is committed.
 
 The build is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
-clone of the repository with an empty build folder. Make was started at
-commit f82a857 and ran every layout stage there. Before the sign-off run
-the clone was brought forward to commit 73c4daa, which changes only files
-that no layout stage reads (the pending list, the spare table, the
-project checks and documents), and make went on from the stages it had
-made. The run 16 record gives the details. The release run ran on the same
-build beside the sign-off run, with its own output folder. The manifest
-names commit 73c4daa "with uncommitted changes", since ``--record`` had
-rewritten ``runs/signoff.csv`` in the clone by then; the rewritten file is
-committed after the run.
+clone of the repository, started at commit 6e954f3. Its build folder held
+run 16's databases from synthesis to detailed routing, whose inputs had not
+changed; make ran every stage from ``eco`` on. A second clone ran the same
+make from an empty build folder (restarted at 6e954f3 during placement) up
+to the merged GDS
+and made the same databases and the same GDS, record for record apart from
+the dates in its header records. Before
+the sign-off run the first clone was brought forward to commit 496ba56,
+which changes only files that no layout stage reads (the pending list and
+the spare table), and make went on from the stages it had made. The run 17
+record gives the details. The release run ran on the same build beside the
+sign-off run, with its own output folder. The manifest names commit 496ba56
+"with uncommitted changes", since ``--record`` had rewritten
+``runs/signoff.csv`` in the clone by then; the rewritten file is committed
+after the run.
 
-Release 1.0 was run 14 at commit 14a32d9 (section 5).
+Release 1.1 was run 16 and release 1.0 was run 14 (section 5).
 
 2 Contents
 ==========
@@ -42,22 +48,22 @@ The files of the release are listed below with their sizes. The package's
 ================================  ==============
 File                              Bytes
 ================================  ==============
-``aytos.gds``                     198,777,514
+``aytos.gds``                     197,939,610
 ``aytos.lef``                     23,745
-``aytos.v``                       11,747,185
-``aytos_pg.v``                    16,627,839
-``aytos_slow_1p08V_125C.lib``     44,731
+``aytos.v``                       11,739,728
+``aytos_pg.v``                    16,639,090
+``aytos_slow_1p08V_125C.lib``     44,746
 ``aytos_typ_1p20V_25C.lib``       44,693
 ``aytos_fast_1p32V_m40C.lib``     44,692
-``aytos_slow_1p08V_125C.spef``    61,029,986
-``aytos_typ_1p20V_25C.spef``      61,029,983
-``aytos_fast_1p32V_m40C.spef``    61,029,986
+``aytos_slow_1p08V_125C.spef``    60,054,241
+``aytos_typ_1p20V_25C.spef``      60,054,238
+``aytos_fast_1p32V_m40C.spef``    60,054,241
 ``aytos_func.sdc``                18,659
 ``aytos_shift.sdc``               17,581
 ``aytos_mbist.sdc``               18,663
 ``aytos_scan_chains.txt``         300,995
 ``aytos_scan_vectors.txt``        107,035
-``readback.log``                  7,877
+``readback.log``                  7,875
 ``manifest.txt``                  2,621
 ================================  ==============
 
@@ -68,25 +74,25 @@ datasheet.
 3 Figures
 =========
 
-The main figures of the release build are given below, each from run 16.
+The main figures of the release build are given below, each from run 17.
 
 ======================================  ====================================
-Figure                                  Run 16
+Figure                                  Run 17
 ======================================  ====================================
-Worst setup slack, ``func``, slow       +0.286 ns
-Worst setup slack, ``shift``, slow      +3.785 ns
-Worst setup slack, ``mbist``, slow      +0.253 ns
-Worst hold slack, every mode            +0.067 ns (fast corner)
-Worst output hold, egress               +0.017 ns (fast corner)
-Clock-pin slew, typical corner          113.07 ps
+Worst setup slack, ``func``, slow       +0.287 ns
+Worst setup slack, ``shift``, slow      +3.775 ns
+Worst setup slack, ``mbist``, slow      +0.267 ns
+Worst hold slack, every mode            +0.068 ns (fast corner)
+Worst output hold, egress               +0.137 ns (fast corner)
+Clock-pin slew, typical corner          111.92 ps
 Die                                     2,580 x 2,606 um, 6,723,480 um\ :sup:`2`
 Core                                    1,819.20 x 1,818.18 um
-Utilization                             55.1% (section 4)
+Utilization                             54.6%
 Cells at synthesis                      30,974
-Power, workload, typical corner         103.3 mW, of which pads 59.0 mW
-Idle over full load, standard cells     8.83% (3.895 of 44.086 mW)
-Static IR drop, VDD and VSS             0.252% and 0.169%
-Supply current density, worst           33.8% of the DC limit
+Power, workload, typical corner         103.2 mW, of which pads 59.0 mW
+Idle over full load, standard cells     8.84% (3.885 of 43.973 mW)
+Static IR drop, VDD and VSS             0.250% and 0.170%
+Supply current density, worst           29.7% of the DC limit
 Spare groups, worst distance            121 groups, 150.1 um
 Scan chains                             3,052, 3,051, 1,198 and 326 flops
 Memory BIST                             passes on all eight SRAMs on the
@@ -98,30 +104,19 @@ LVS                                     25 of 25 items
 4 Open items and known limitations
 ==================================
 
-Sign-off's open rows on the release build are the following.
+Sign-off's open row on the release build is the following.
 
 =============================  ==============================================================
 Row                            Figure and cause
 =============================  ==============================================================
-``aytos:electrical:slew/*``    0.623 ns against 0.5952 ns at the slow corner on one SRAM
-                               input, the BIST address bit 0 of ``u_fresh``. Its net was
-                               routed again after the last ECO step that judges slew, in a
-                               reroute of 5,380 nets that followed 978 hold buffers which the
-                               ``shift`` step had put in on the router's estimates instead of
-                               sign-off's parasitics. The ECO sessions read the parasitics
-                               again after global routing from commit 06c3720, not yet built.
 ``aytos:routing:top_layer``    ``tool:`` row. Sign-off counts the 58 signal pads' TopMetal2
-                               bond pins against Metal5; ``make check-top-layer`` stands in
-                               and passes.
+                               bond pins against Metal5; no signal or clock wire or via lies
+                               above Metal5, and ``make check-top-layer`` stands in and
+                               passes.
 =============================  ==============================================================
 
-The project's own checks that miss on the release build are the
-following.
-
-* ``check-utilization`` reads 55.1% against its limits of 51 to 55%. Hold
-  buffers take 1.88% of the core (run 15: 1.40%), for the cause of the
-  slew row above.
-Every other project check passes, each catching its planted fault.
+Every project check of the release build passes, each catching its
+planted fault (``check-utilization`` at 54.6% against 51 to 55%).
 
 The items below were not checked or are known limitations.
 
@@ -134,13 +129,24 @@ The items below were not checked or are known limitations.
   pad Liberty does not divide the pads' power between the supplies.
 * The Liberty views of the package model the ``func`` mode only, and are
   written from the kit's standard-cell Liberty, which reads timing worse
-  than the older copy that sign-off reads: the read-back of the fast views
-  gives -0.003 ns of hold where sign-off reads +0.067 ns.
+  than the older copy that sign-off reads: the read-back of the views gives
+  ``func`` setup +0.067 ns at the slow corner and hold +0.050 ns at the fast
+  corner where sign-off reads +0.287 ns and +0.068 ns.
 * The root-gate check judges the RTL only. On the final layout the
   idle-power check is what would show a root gate kept open.
 
-5 Release 1.0
-=============
+5 Earlier releases
+==================
+
+Release 1.1 was run 16 (layout stages at commit f82a857, sign-off at
+73c4daa), also not signed off: its sign-off run gave ``SIGNOFF OPEN`` with
+the same ``tool:`` row and one slew miss, 0.623 ns against 0.5952 ns at
+``u_fresh``'s BIST address bit 0, and ``check-utilization`` read 55.1%
+against 55%. Both came from ECO steps that judged on the router's estimates
+(978 hold buffers that sign-off's parasitics did not ask for, and a reroute
+after the last step that judged slew); run 17 reads sign-off's parasitics
+again after each global routing and judges slew again in ``eco_fix``. The
+figures of release 1.1 are in the run 16 record.
 
 Release 1.0 was run 14 at commit 14a32d9, also not signed off: its sign-off
 run gave ``SIGNOFF OPEN`` with 180 DRC markers where VSS pad straps met the

@@ -24,6 +24,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 14   gds, sign-off  14a32d9 [i]  -0.287    -0.287    +0.066      0         180  1,008,627
 15   gds, sign-off  a04da11 [j]  +0.210    0.00      -0.054      0         0    1,008,133
 16   gds, sign-off  73c4daa [k]  +0.253    0.00      +0.017      0         0    1,025,430
+17   gds, sign-off  496ba56 [l]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -76,3 +77,13 @@ stage ``eco_fix``, its layout stages at f82a857 and its sign-off at 73c4daa;
 sign-off's worst over every mode and corner (setup in ``mbist``, hold on the
 egress output ``rx_ready`` at the fast corner), and the kit's decks on the
 merged GDS. See the run 16 record.
+
+Note l. The closing build with sign-off's parasitics read again after each
+global routing of the ECO sessions and slew judged again in ``eco_fix``:
+its layout stages from ``eco`` on at 6e954f3 (the stages before it were run
+16's databases, whose inputs had not changed; a second clone made them all
+again from an empty build folder up to the same GDS), its sign-off at
+496ba56;
+sign-off's worst over every mode and corner (setup in ``mbist``, hold at
+the fast corner), and the kit's decks on the merged GDS. See the run 17
+record.

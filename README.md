@@ -10,7 +10,7 @@ and channel setup load over a register ring. The chip is one flat level,
 `aytos`, in IHP SG13G2 at 117.5 MHz, with about 31,000 cells and eight SRAM
 macros inside a 76-pad ring.
 
-![Merged GDS of run 16, the closing build](runs/aytos_gds.png)
+![Merged GDS of run 17, the closing build](runs/aytos_gds.png)
 
 The specification is `doc/plan.rst`, the port and register behaviour
 `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
@@ -22,69 +22,75 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-The chip is **not signed off**. The latest build is run 16, the closing
-build: one `make signoff` from an empty build folder, with its layout stages
-at commit f82a857 and its sign-off at commit 73c4daa (run 16 record). Its
-sign-off run gives
-`SIGNOFF OPEN aytos (not signed off): 28 passed; open: routing, electrical`.
-Hold is met in every mode and corner (+0.067 ns at the fast corner, egress
-outputs +0.017 ns), so the final hold stage `eco_fix` closed the four misses
-of run 15, and the kit's decks find no marker on the merged GDS. Two rows
-stay open.
+The chip is **not signed off**. The latest build is run 17, the closing
+build: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone at
+commit 6e954f3, whose layout stages from the first ECO stage to the merged
+GDS ran there and whose sign-off, hand-off views and project checks ran at
+commit 496ba56 (run 17 record). Its sign-off run gives
+`SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing`.
+The one open row is a `tool:` row:
 
-- `aytos:electrical:slew/*`: one SRAM input, the BIST address bit 0 of
-  `u_fresh`, reaches 0.623 ns against 0.5952 ns at the slow corner in every
-  mode. The cause is in the ECO sessions: the global routing that each step
-  runs before the resizer edits a cell leaves the timer on the router's own
-  estimates instead of sign-off's parasitics (review row R43). On them the
-  `shift` step put in 978 hold buffers for misses that sign-off's
-  parasitics do not show, and the reroute of 5,380 nets that followed, after
-  the last step that judges slew, changed this net. The fix, reading the
-  parasitics again after global routing, is in commit 06c3720 and has not
-  been through a build.
-- `aytos:routing:top_layer`, a `tool:` row: sign-off counts the signal pads'
-  TopMetal2 bond pins against the Metal5 limit, and `make check-top-layer`
-  stands in.
+- `aytos:routing:top_layer`: sign-off counts the signal pads' TopMetal2
+  bond pins against the Metal5 limit, and `make check-top-layer` stands in
+  and passes (no signal or clock wire or via above Metal5).
+
+Every other sign-off check passes: setup and hold in every mode and corner
+(worst setup +0.267 ns in `mbist`, worst hold +0.068 ns at the fast corner,
+egress outputs +0.137 ns), slew, capacitance and fanout, clock-pin slew,
+DRC on the merged GDS with the kit's decks, LVS, antennas and IR drop.
+Every project check of `make signoff` passes with its planted fault caught, `check-utilization` at 54.6% among them. The earlier slew miss and the utilization miss of run 16 are
+closed: the ECO sessions read sign-off's parasitics again after global
+routing (review row R43), so the hold stage no longer adds 978 hold
+buffers on the router's estimates, and the final hold stage judges slew and
+capacitance again before its hold steps.
+
+The build folder of run 17 held run 16's databases up to detailed routing,
+whose inputs had not changed. A second clone ran the same make from an
+empty build folder (restarted at 6e954f3 during placement) up to the merged
+GDS and made the same
+databases (md5) and the same GDS, record for record apart from the dates in
+its header records (run 17 record); its sign-off run was not made.
 
 `signoff run signoff/aytos.toml --release` on the same build gives
-`SIGNOFF FAIL aytos (not signed off): 29 passed; failed: routing, electrical`,
-since a release run allows no open row. **Release 1.1** is this build,
-declared as not signed off, with the hand-off package of `make handoff`
-listed in its manifest (`doc/release.rst`). Release 1.0 was run 14 at
-commit 14a32d9.
+`SIGNOFF FAIL aytos (not signed off): 30 passed; failed: routing`, since a
+release run allows no open row, not even a `tool:` row. **Release 1.2** is
+this build, declared as not signed off, with the hand-off package of `make
+handoff` listed in its manifest (`doc/release.rst`). Releases 1.1 (run 16)
+and 1.0 (run 14) came before it.
 
 **RTL freeze.** The RTL is frozen as of commit db9d58e, which added the root
 clock gates (run 07) because idle power was 22.47% of full load against 15%.
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
 
-The table gives each target with its figure on the closing build (run 16,
-layout at commit f82a857, sign-off at 73c4daa) unless the row names another run.
+The table gives each target with its figure on the closing build (run 17,
+layout stages at commit 6e954f3, sign-off at 496ba56) unless the row names
+another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.286 ns (run 06: +0.198 ns) | sign-off `slack` | met |
-| Setup in `shift` and `mbist`, every corner | WNS >= 0 | +0.253 ns worst (`mbist`, slow corner, `u_fbuf1` port B read data); `shift` +3.785 ns; run 14: -0.287 ns in `mbist` | sign-off `slack` | met |
-| Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.067 ns at the fast corner, +0.100 ns typical, +0.152 ns slow; egress outputs +0.017 ns (`rx_ready`, fast corner); run 15: -0.054 ns | sign-off `slack` | met |
+| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.287 ns (run 06: +0.198 ns) | sign-off `slack` | met |
+| Setup in `shift` and `mbist`, every corner | WNS >= 0 | +0.267 ns worst (`mbist`, slow corner, `u_fbuf1` port B read data); `shift` +3.775 ns; run 14: -0.287 ns in `mbist` | sign-off `slack` | met |
+| Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.068 ns at the fast corner, +0.106 ns typical, +0.166 ns slow; egress outputs +0.137 ns (`tx_data[14]`, fast corner); run 16: egress +0.017 ns; run 15: -0.054 ns | sign-off `slack` | met |
 | Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench workload run, sign-off `bench` | met |
 | Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench | met |
 | Cells | about 31,000 | 30,974 at synthesis; sign-off's `size` check counts 30,913 | sign-off `size` | met |
-| Utilization | 53% (51 to 55% held by `check-utilization`) | 55.1% (cells 1,025,428 um2 and macros 798,416 um2 over 3,307,633 um2); hold buffers 1.88% of the core (run 15: 54.6%, 1.40%) | `make check-utilization` | **miss** (cause R43) |
+| Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% (cells 1,008,923 um2 and macros 798,416 um2 over 3,307,633 um2); hold buffers 1.39% of the core (run 16: 55.1%, 1.88%) | `make check-utilization` | met |
 | Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | sign-off `placement` and `goals` | met |
 | Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | `make check-final-clock-gating` | met |
 | Memory BIST | passes on the final netlist | passes on all eight SRAMs in four runs on the final netlist (`gatesim` 18 of 18) | sign-off `gatesim` | met |
 | Scan shift | every chain shifts | 4 chains of 3,052, 3,051, 1,198 and 326 flops, 0 errors; the chain-integrity vectors pass | `make check-scan-shift`, `check-scan-vectors` | met |
 | X after reset | no control output unknown | none, on RTL and the final netlist | `make check-xreset` | met |
-| Static IR drop | 1.6% at the workload's power | 0.252% on VDD (3.02 mV), 0.169% on VSS (2.03 mV), fed at the ten core supply pads | sign-off `ir` | met |
-| Current density | under 70% of the DC limit | 33.8% worst (Metal1, VSS) | `make check-current` | met |
-| Idle power | at most 15% of full load | 8.83% (3.895 of 44.086 mW); run 06: 22.47% | `make check-idle-power` | met |
+| Static IR drop | 1.6% at the workload's power | 0.250% on VDD (3.00 mV), 0.170% on VSS (2.04 mV), fed at the ten core supply pads | sign-off `ir` | met |
+| Current density | under 70% of the DC limit | 29.7% worst (Metal1, VSS); run 16: 33.8% | `make check-current` | met |
+| Idle power | at most 15% of full load | 8.84% (3.885 of 43.973 mW); run 06: 22.47% | `make check-idle-power` | met |
 | Spare cells | within 200 um | 150.1 um worst, 121 groups | `make check-spares` | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 5.000 um | `make check-tm2` | met |
-| Antennas | no violation | none (sign-off `antenna`); the kit's strict deck finds no marker (run 15: 28, none over 220) | sign-off `antenna`, `make check-antenna-strict` | met |
+| Antennas | no violation | none (sign-off `antenna`); the kit's strict deck finds no marker | sign-off `antenna`, `make check-antenna-strict` | met |
 | Signal routing layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5; sign-off counts the 58 signal pads' TopMetal2 bond pins | `make check-top-layer` | met by the project's check; sign-off row is a `tool:` row |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | one pin over: `u_fresh` BIST address bit 0 at 0.623 ns against 0.5952 ns, slow corner, every mode; capacitance and fanout met; run 15: none; run 06: up to 1,382 slew pins | sign-off `electrical` | **miss** (pending row, cause R43) |
-| Clock slew | 150 ps at the typical corner | 113.1 ps worst of 7,627 clock pins (run 15: 107.3 ps; run 06: 157.6 ps) | sign-off `clocks` | met |
-| DRC and LVS | clean on the merged GDS | no DRC marker (run 14: 180 where VSS pad straps met the core rings); LVS 25 of 25, 189,722 instances | sign-off `drc`, `lvs` | met |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over in any mode or corner; run 16: one pin (`u_fresh` BIST address bit 0, 0.623 ns against 0.5952 ns); run 06: up to 1,382 slew pins | sign-off `electrical` | met |
+| Clock slew | 150 ps at the typical corner | 111.9 ps worst of 7,627 clock pins (run 16: 113.1 ps; run 06: 157.6 ps) | sign-off `clocks` | met |
+| DRC and LVS | clean on the merged GDS | no DRC marker (run 14: 180 where VSS pad straps met the core rings); LVS 25 of 25, 190,772 instances | sign-off `drc`, `lvs` | met |
 | Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off | met |
 | Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | sign-off `coverage` | met |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% and 80% | sign-off `mutants` | met |
@@ -108,7 +114,7 @@ and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 12.5 minutes in a clean clone with an empty HOME at commit 7e1b9bd,
+took 12.4 minutes in a clean clone with an empty HOME at commit 6e954f3,
 beside a layout run on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
@@ -116,7 +122,8 @@ floorplan, scan, grid, placement, clock trees, global and detailed routing
 with antenna repair, the three ECO stages against sign-off's own parasitics
 (`flow/eco.tcl` for timing; `flow/eco_hold.tcl` for clock-pin slew, slew
 and capacitance, the test modes and the egress outputs, and once more as
-`eco_fix` for hold in every mode on the finished layout) and the merged GDS
+`eco_fix` for slew, capacitance and hold in every mode on the finished
+layout) and the merged GDS
 (`flow/gds.py`, `flow/fill.py`). It then runs the whole `signoff run` into
 `build/signoff/aytos`, builds the hand-off views with `make handoff` (merged
 GDS, abstract LEF, Liberty per corner, netlist with and without supplies,
@@ -161,18 +168,8 @@ runs repeat exactly at a fixed count.
 Open items
 ----------
 
-Each sign-off miss stands in `signoff/pending` with its figure and cause.
+The one sign-off row left open stands in `signoff/pending` with its cause.
 
-- **ECO steps on the router's estimates.** Each ECO step runs global
-  routing before the resizer edits a cell, and that leaves the timer on the
-  router's estimates instead of sign-off's parasitics (review row R43). In
-  run 16 the `shift` step of `eco_hold` read -0.585 ns at a `u_fresh` BIST
-  address pin where sign-off's parasitics give +0.18 ns, and put in 978 hold
-  buffers. They left one slew miss (`aytos:electrical:slew/*`, 28 ps over)
-  and utilization at 55.1% against the project's 55%. Commit 06c3720 reads
-  the parasitics again after global routing; the `eco_fix` steps gave the
-  same result with it on run 16's database, and the next build from the
-  `eco` stage takes it in.
 - **Signal routing top layer.** Sign-off counts the 58 signal ports, which
   are the pads' TopMetal2 bond pins, against Metal5; `make check-top-layer`
   stands in (the `tool:` row).
@@ -180,16 +177,18 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   electrical misses of the routed stage (nets that detour round the west
   macro column, which the placement and clock-tree estimates cross in a
   straight line) are repaired by the `clock` and `electrical` steps of
-  `flow/eco_hold.tcl`, not yet in the stages that make them. The clock
+  `flow/eco_hold.tcl` (run 17: 20 clock buffers, 1 buffer and 10 drivers
+  sized in `eco_hold`, 1 buffer and 2 drivers sized in `eco_fix`), not yet
+  in the stages that make them. The clock
   trees also left clock-gate inputs at up to 383 ps at the typical corner
   (run 14; sign-off judges register and SRAM clock pins only), where a root
   gate's input net reaches gates across the die. The tree stage's slew pass
   now judges gate inputs too (commit b8ae0c0; on the same placement 657 to
-  132 ps at the slow corner), and run 16 built it in (290 slew buffers in
-  the tree stage, clock-pin slew 113.1 ps on the final layout).
+  132 ps at the slow corner), and runs 16 and 17 built it in (290 slew buffers
+  in the tree stage, clock-pin slew 111.9 ps on run 17's final layout).
 - **Supply current per pad.** `make pad-current` solves the VDD and VSS
   grids as circuit decks with a source at each pad's feed point, and every
-  pad's current is its own (run 16: 5.75 to 9.77 mA a pad, sources equal to
+  pad's current is its own (run 17: 5.74 to 9.74 mA a pad, sources equal to
   sinks within 0.001%). The split depends on where a pad's source sits,
   since the core rings meet the pad ring's rails every 82 um: sources at
   the bond pads' outer edges move single VSS pads by up to 0.6 mA. The pad
@@ -208,8 +207,9 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   the hand-off views, written from the kit's Liberty, read `func` setup
   +0.112 ns at the slow corner where sign-off read +0.355 ns on the same
   database (run 15). For hold the kit's copy reads worse as well: the
-  read-back of run 16's fast views gives -0.003 ns where sign-off reads
-  +0.067 ns. The kit's views are kept, since the flow uses only the kit.
+  read-back of run 17's fast views gives +0.050 ns where sign-off reads
+  +0.068 ns, and the slow views `func` setup +0.067 ns where sign-off reads
+  +0.287 ns. The kit's views are kept, since the flow uses only the kit.
 - Four drawn mutants survive because nothing at the ports can show them: a
   held SRAM read register that no consumer reads outside its valid cycle,
   the clock multiplexer's interlock (only acts while the SRAM clocks are
