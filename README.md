@@ -114,8 +114,8 @@ and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 12.4 minutes in a clean clone with an empty HOME at commit 6e954f3,
-beside a layout run on the same machine.
+took 14.8 minutes in a clean clone with an empty HOME at commit 1537b95
+(12.4 minutes at 6e954f3, beside a layout run on the same machine).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
