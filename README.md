@@ -210,9 +210,53 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   read-back of run 17's fast views gives +0.050 ns where sign-off reads
   +0.068 ns, and the slow views `func` setup +0.067 ns where sign-off reads
   +0.287 ns. The kit's views are kept, since the flow uses only the kit.
-- Four drawn mutants survive because nothing at the ports can show them: a
-  held SRAM read register that no consumer reads outside its valid cycle,
-  the clock multiplexer's interlock (only acts while the SRAM clocks are
-  stopped), the core reset synchronizer's second stage losing its reset (the
-  reset then acts one clock later), and a context interlock that matters only
-  for a ring reset shorter than the specified minimum.
+- **Surviving mutants.** Eight drawn mutants survive, four of the 30 drawn
+  over all modules and four of the 20 in control logic, because no
+  stimulus within the interface specification shows them at a port.
+  - `u_key1` read register, bit 20 stuck at 1 on its hold path
+    (`rtl/aytos_sram_sp.sv:99`). The bit then keeps a read value for one
+    cycle and turns to 1 after it. The crypt takes the key in exactly that
+    cycle, three cycles after its read request, and the BIST compares in the
+    same cycle, so nothing reads the register while it holds.
+  - Clock multiplexer of `u_fbuf1`, branch B no longer waiting for branch A
+    to stop (`rtl/aytos_clock_mux.sv:38`). Both branches then run together
+    for up to two `rx_clk` cycles when BIST moves port B to `core_clk`. The
+    BIST controller keeps the SRAM clocks stopped for four core cycles after
+    that switch, longer than the overlap, and the port-B registers sample
+    only idle inputs meanwhile, so the macro and the registers end in the
+    same state.
+  - Core reset synchronizer, second stage without its reset
+    (`rtl/aytos_reset_sync.sv:15`). The core-domain reset then acts at the
+    first `core_clk` edge after `core_rst_n` falls instead of at once. The
+    datapath and ring-side resets act from the pin in that cycle, memory
+    writes made in it are undone by the setup clear and by the key load that
+    every channel needs after a core reset, and the status bits that cross
+    to `ring_clk` move by less than one `ring_clk` period, inside the
+    latency of their own synchronizers.
+  - `command_idle` stuck at 1 in the context (`rtl/aytos_context.sv:498`).
+    The ring side sends one command at a time, so the change reaches only
+    the ring-reset abort flag and the context's idle flag. It matters only
+    for a command still open in the context after `ring_rst_n` is released,
+    and every command state finishes within about ten core cycles of the
+    reset, well inside the 160 ns minimum.
+  - `~ready` stuck at 0 in the context's command refusal
+    (`rtl/aytos_context.sv:500`). The ring side already refuses every
+    command while the synchronized `core_ready` or the core reset is low.
+    `ready` falls only in a core reset, which also clears the crossing, or
+    after an accepted BIST_START, which is done at once and leaves the next
+    command a full transfer behind the synchronized `core_ready`.
+  - `pop_q` of the verdict without its reset (`rtl/aytos_verdict.sv:285`).
+    The register reloads every cycle from `stage2_valid_q`, which the
+    datapath reset clears at once, and the root clock gates open during that
+    reset, so it is 0 by the second `core_clk` edge. Until then it reaches
+    only the reservation queue, which is held in reset, and every datapath
+    reset lasts at least 80 ns.
+  - `cmd_rdata_q` loaded on the setup read of every command, not only of
+    SETUP_READ (`rtl/aytos_context.sv:688`). The extra loads come from setup
+    writes and key loads, whose read data the ring never shows, and every
+    SETUP_READ that is not refused loads the register again before its done.
+  - `gh_valid_q` of the crypt without its reset (`rtl/aytos_crypt.sv:487`).
+    The GHASH unit in reset is not busy and shows `in_ready`, so the register
+    clears at the first crypt clock edge of the datapath reset, while nothing
+    can load it. Until then it reaches only the GHASH input, which is held in
+    reset.
