@@ -211,8 +211,9 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   +0.068 ns, and the slow views `func` setup +0.067 ns where sign-off reads
   +0.287 ns. The kit's views are kept, since the flow uses only the kit.
 - **Surviving mutants.** Eight drawn mutants survive, four of the 30 drawn
-  over all modules and four of the 20 in control logic, because no
-  stimulus within the interface specification shows them at a port.
+  over all modules and four of the 20 in control logic, because no use of
+  the ports that the interface specification allows tells them from the
+  design.
   - `u_key1` read register, bit 20 stuck at 1 on its hold path
     (`rtl/aytos_sram_sp.sv:99`). The bit then keeps a read value for one
     cycle and turns to 1 after it. The crypt takes the key in exactly that
@@ -228,17 +229,20 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   - Core reset synchronizer, second stage without its reset
     (`rtl/aytos_reset_sync.sv:15`). The core-domain reset then acts at the
     first `core_clk` edge after `core_rst_n` falls instead of at once. The
-    datapath and ring-side resets act from the pin in that cycle, memory
-    writes made in it are undone by the setup clear and by the key load that
-    every channel needs after a core reset, and the status bits that cross
-    to `ring_clk` move by less than one `ring_clk` period, inside the
-    latency of their own synchronizers.
+    datapath and ring-side resets still act from the pin, and memory writes
+    made in that cycle are undone by the setup clear and by the key load that
+    every channel needs after a core reset. Only `ring_sdo` can differ, where
+    `key_load_aborted` and the BIST bits may be cleared in the status word
+    one `ring_clk` edge later, but the reset pin paths and the crossings to
+    `ring_clk` are each allowed 8.5 ns of delay, so the specification leaves
+    that edge open.
   - `command_idle` stuck at 1 in the context (`rtl/aytos_context.sv:498`).
-    The ring side sends one command at a time, so the change reaches only
-    the ring-reset abort flag and the context's idle flag. It matters only
-    for a command still open in the context after `ring_rst_n` is released,
-    and every command state finishes within about ten core cycles of the
-    reset, well inside the 160 ns minimum.
+    The ring side sends one command at a time, and the crossing's pending
+    flag keeps the root clocks running until the done, so the change matters
+    only for a command that a ring reset cuts. Such a command finishes within
+    about ten core cycles of the reset, well inside the 160 ns minimum, so
+    the abort flag that the mutant loses is never needed after `ring_rst_n`
+    is released.
   - `~ready` stuck at 0 in the context's command refusal
     (`rtl/aytos_context.sv:500`). The ring side already refuses every
     command while the synchronized `core_ready` or the core reset is low.
