@@ -210,10 +210,15 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   read-back of run 17's fast views gives +0.050 ns where sign-off reads
   +0.068 ns, and the slow views `func` setup +0.067 ns where sign-off reads
   +0.287 ns. The kit's views are kept, since the flow uses only the kit.
-- **Surviving mutants.** Eight drawn mutants survive, four of the 30 drawn
-  over all modules and four of the 20 in control logic, because no use of
-  the ports that the interface specification allows tells them from the
-  design.
+- **Surviving mutants.** Eight drawn mutants survive sign-off's `mutants`
+  check (runs 17 and 18, and `--only design,bench,coverage,mutants` at
+  commit e490b67), four of the 30 drawn over all modules and four of the 20
+  in control logic, because no use of the ports that the interface
+  specification allows tells them from the design. Each was also applied by
+  hand to a scratch copy of the RTL, and the nine bench runs with seeds 1 to
+  3 gave the same cycle-by-cycle traces of `rx_ready`, `tx_data`,
+  `tx_valid`, `tx_last` and `ring_sdo` as the design. That probe is not
+  kept in the repository. No bench check was added for them.
   - `u_key1` read register, bit 20 stuck at 1 on its hold path
     (`rtl/aytos_sram_sp.sv:99`). The bit then keeps a read value for one
     cycle and turns to 1 after it. The crypt takes the key in exactly that
