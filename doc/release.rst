@@ -36,6 +36,14 @@ sign-off run, with its own output folder. The manifest names commit 496ba56
 ``runs/signoff.csv`` in the clone by then; the rewritten file is committed
 after the run.
 
+Run 18 carried the second clone on at commit 407d331, with every layout
+stage's content stamp unchanged, through its own sign-off run, hand-off
+views and project checks. Its sign-off report equals run 17's in every
+check, item and figure, its release run gives the same verdict, and its
+hand-off files equal this release's apart from the dates in the GDS, the
+SPEF files and the read-back log. Its manifest names commit 407d331 with no
+uncommitted change. The run 18 record gives the comparison.
+
 Release 1.1 was run 16 and release 1.0 was run 14 (section 5).
 
 2 Contents

@@ -25,6 +25,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 15   gds, sign-off  a04da11 [j]  +0.210    0.00      -0.054      0         0    1,008,133
 16   gds, sign-off  73c4daa [k]  +0.253    0.00      +0.017      0         0    1,025,430
 17   gds, sign-off  496ba56 [l]  +0.267    0.00      +0.068      0         0    1,008,923
+18   gds, sign-off  407d331 [m]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -87,3 +88,9 @@ again from an empty build folder up to the same GDS), its sign-off at
 sign-off's worst over every mode and corner (setup in ``mbist``, hold at
 the fast corner), and the kit's decks on the merged GDS. See the run 17
 record.
+
+Note m. Run 17's second clone, whose build folder make filled from empty at
+commits ea5d4f0 and 6e954f3 up to the merged GDS, carried on at 407d331
+(every layout stage's content stamp unchanged) through its own sign-off
+run, hand-off views and project checks. Sign-off's report equals run 17's
+in every check, item and figure. See the run 18 record.

@@ -22,40 +22,41 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-The chip is **not signed off**. The latest build is run 17, the closing
-build: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone at
-commit 6e954f3, whose layout stages from the first ECO stage to the merged
-GDS ran there and whose sign-off, hand-off views and project checks ran at
-commit 496ba56 (run 17 record). Its sign-off run gives
+The chip is **not signed off**. The latest build is run 18: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone whose build folder make
+filled from empty up to the merged GDS (layout stages at commit 6e954f3),
+and which then ran its own sign-off, hand-off views and project checks at
+commit 407d331 (run 18 record). Run 17, the closing build before it, made
+the same databases and GDS from run 16's databases up to detailed routing,
+and sign-off's report of run 18 equals run 17's in every check, item and
+figure (run 18 record). Both give
 `SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing`.
 The one open row is a `tool:` row:
 
 - `aytos:routing:top_layer`: sign-off counts the signal pads' TopMetal2
   bond pins against the Metal5 limit, and `make check-top-layer` stands in
-  and passes (no signal or clock wire or via above Metal5).
+  and passes (no signal or clock wire or via above Metal5). The row was
+  tried again with signoff 1.6d on run 17's build, with the same 58 hits.
 
 Every other sign-off check passes: setup and hold in every mode and corner
 (worst setup +0.267 ns in `mbist`, worst hold +0.068 ns at the fast corner,
 egress outputs +0.137 ns), slew, capacitance and fanout, clock-pin slew,
 DRC on the merged GDS with the kit's decks, LVS, antennas and IR drop.
-Every project check of `make signoff` passes with its planted fault caught, `check-utilization` at 54.6% among them. The earlier slew miss and the utilization miss of run 16 are
-closed: the ECO sessions read sign-off's parasitics again after global
-routing (review row R43), so the hold stage no longer adds 978 hold
-buffers on the router's estimates, and the final hold stage judges slew and
-capacitance again before its hold steps.
+Every project check of `make signoff` passes with its planted fault
+caught, `check-utilization` at 54.6% among them. The earlier slew miss and
+the utilization miss of run 16 are closed: the ECO sessions read sign-off's
+parasitics again after global routing (review row R43), so the hold stage
+no longer adds 978 hold buffers on the router's estimates, and the final
+hold stage judges slew and capacitance again before its hold steps.
 
-The build folder of run 17 held run 16's databases up to detailed routing,
-whose inputs had not changed. A second clone ran the same make from an
-empty build folder (restarted at 6e954f3 during placement) up to the merged
-GDS and made the same
-databases (md5) and the same GDS, record for record apart from the dates in
-its header records (run 17 record); its sign-off run was not made.
-
-`signoff run signoff/aytos.toml --release` on the same build gives
+`signoff run signoff/aytos.toml --release` on the build of run 17, and again
+on that of run 18, gives
 `SIGNOFF FAIL aytos (not signed off): 30 passed; failed: routing`, since a
 release run allows no open row, not even a `tool:` row. **Release 1.2** is
-this build, declared as not signed off, with the hand-off package of `make
-handoff` listed in its manifest (`doc/release.rst`). Releases 1.1 (run 16)
+run 17's build, declared as not signed off, with the hand-off package of
+`make handoff` listed in its manifest (`doc/release.rst`). Run 18's package
+has the same files, byte for byte apart from the dates in the GDS, the SPEF
+files and the read-back log. Releases 1.1 (run 16)
 and 1.0 (run 14) came before it.
 
 **RTL freeze.** The RTL is frozen as of commit db9d58e, which added the root
@@ -63,9 +64,9 @@ clock gates (run 07) because idle power was 22.47% of full load against 15%.
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
 
-The table gives each target with its figure on the closing build (run 17,
-layout stages at commit 6e954f3, sign-off at 496ba56) unless the row names
-another run.
+The table gives each target with its figure on the closing builds (runs 17
+and 18, which give the same figures; layout stages at commit 6e954f3,
+sign-off at 496ba56 and 407d331) unless the row names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -93,7 +94,7 @@ another run.
 | DRC and LVS | clean on the merged GDS | no DRC marker (run 14: 180 where VSS pad straps met the core rings); LVS 25 of 25, 190,772 instances | sign-off `drc`, `lvs` | met |
 | Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off | met |
 | Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | sign-off `coverage` | met |
-| Mutants | 85% of 30 and 70% of 20 | 86.7% and 80% | sign-off `mutants` | met |
+| Mutants | 85% of 30 and 70% of 20 | 86.7% (26 of 30) and 80% (16 of 20); the eight survivors are listed below | sign-off `mutants` | met |
 
 Building and testing
 --------------------
@@ -114,8 +115,8 @@ and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 14.8 minutes in a clean clone with an empty HOME at commit 1537b95
-(12.4 minutes at 6e954f3, beside a layout run on the same machine).
+took 10.6 minutes in a clean clone with an empty HOME at commit ea8102c
+(14.8 minutes at 1537b95, beside a layout run on the same machine).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
