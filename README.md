@@ -115,8 +115,8 @@ and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 10.6 minutes in a clean clone with an empty HOME at commit ea8102c
-(14.8 minutes at 1537b95, beside a layout run on the same machine).
+took 9.9 minutes in a clean clone with an empty HOME at commit 9f18a80
+(10.6 minutes at ea8102c, 14.8 at 1537b95 beside a layout run).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
