@@ -20,30 +20,50 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco eco_hold eco_fix views picture clean FORCE
+.PHONY: all synth resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix views picture clean FORCE
 
 all: place
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
+# The layout's base is release 1.2, whose status word reads 0 in its layout
+# revision field (bits 19:16). The base synthesis holds the field at that
+# value, which gives release 1.2's netlist byte for byte, and the metal-only
+# stage eco_metal sets the field to the RTL's value on spare gates. The
+# synthesis of the RTL as it stands (resynth) is what sign-off's equiv check
+# compares the changed layout with.
+BASE_LAYOUT_REVISION := 0
+
 $(BUILD)/stamps/synth: FORCE
-	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS))
+	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS) $(BASE_LAYOUT_REVISION))
 
 $(BUILD)/synth/aytos.v: $(BUILD)/stamps/synth
 	mkdir -p $(BUILD)/synth
 	OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" SBOX_COLUMNS=$(SBOX_COLUMNS) CLOCK_PERIOD_PS=8510 \
+	    LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) \
 	    yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || (tail -20 $(BUILD)/synth/yosys.log; false)
 
+$(BUILD)/stamps/resynth: FORCE
+	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS))
+
+$(BUILD)/resynth/aytos.v: $(BUILD)/stamps/resynth
+	mkdir -p $(BUILD)/resynth
+	OUT_DIR=$(BUILD)/resynth RTL_FILES="$(RTL)" SBOX_COLUMNS=$(SBOX_COLUMNS) CLOCK_PERIOD_PS=8510 \
+	    yosys -c flow/synth.tcl > $(BUILD)/resynth/yosys.log 2>&1 || (tail -20 $(BUILD)/resynth/yosys.log; false)
+
 synth: $(BUILD)/synth/aytos.v
+resynth: $(BUILD)/resynth/aytos.v
 
 # -----------------------------------------------------------------------------
 # Layout stages
 # -----------------------------------------------------------------------------
-$(BUILD)/stamps/floorplan: FORCE
+# The netlist is judged by its content alone: a synthesis run again that
+# gives the same netlist leaves the layout stages as they are.
+$(BUILD)/stamps/floorplan: FORCE | $(BUILD)/synth/aytos.v
 	@$(STAMP) $@ $(BUILD)/synth/aytos.v flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl constraints/*.sdc
 
-$(BUILD)/floorplan/aytos.odb: $(BUILD)/synth/aytos.v $(BUILD)/stamps/floorplan
+$(BUILD)/floorplan/aytos.odb: $(BUILD)/stamps/floorplan
 	openroad -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 
 $(BUILD)/stamps/scan: FORCE

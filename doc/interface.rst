@@ -315,8 +315,19 @@ Bits     Name                Meaning
 24       key_load_aborted    the last key load was cut by a ring reset, cleared by a core reset
                              and by the next key load
 23:20    last op             op of the last command done
+19:16    layout revision     read only, set in metal: 0 on release 1.2 parts, 1 from release 1.3
+                             on
 15:0     setup read data     setup word read by the last SETUP_READ
 =======  ==================  ===================================================================
+
+The layout revision tells parts that share a base layer set apart: release
+1.3 is release 1.2's base layers with one metal-only change, which sets the
+field to 1, and software that must know which part it drives reads the field
+with the marker from the second transfer after a ring reset on. The field
+reads the same in every status word. A later metal-only change on the same
+base sets it to the next value, 2 to 15, by moving the next-state logic of
+the bits that change to spare gates, and the RTL's ``LAYOUT_REVISION``
+parameter of ``aytos`` holds the value of the part it describes.
 
 7.4 Command rules
 -----------------

@@ -2,7 +2,9 @@
 // aytos_ring.sv : register ring and command crossing
 // =============================================================================
 
-module aytos_ring (
+module aytos_ring #(
+    parameter logic [3:0] LAYOUT_REVISION = 4'd1
+) (
     input  wire         ring_clk,
     input  wire         ring_rst_n,
     input  wire         core_rst_n_r,
@@ -220,7 +222,7 @@ module aytos_ring (
                           bist_running_r,
                           key_load_aborted_r,
                           last_op_d,
-                          4'h0,
+                          LAYOUT_REVISION,
                           read_data_d};
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
