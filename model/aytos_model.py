@@ -246,6 +246,34 @@ def unseal(key, header, text, service):
 
 
 # =============================================================================
+# Ring status word
+# =============================================================================
+
+STATUS_MARKER = 0xA5C3
+
+# Release 1.2 parts read 0, parts of the metal-only change of release 1.3 read 1
+LAYOUT_REVISION = 1
+
+# Bits 31 down to 24
+STATUS_FLAGS = ("busy", "refused", "core_ready", "bist_done", "bist_pass", "bist_fail", "bist_running",
+                "key_load_aborted")
+
+
+def status_word(last_op=0, read_data=0, layout_revision=LAYOUT_REVISION, **flags):
+    unknown = sorted(set(flags) - set(STATUS_FLAGS))
+    if unknown:
+        raise ValueError(f"unknown status flags: {', '.join(unknown)}")
+    if not (0 <= last_op <= 0xF and 0 <= layout_revision <= 0xF and 0 <= read_data <= 0xFFFF):
+        raise ValueError("status field out of range")
+
+    word = STATUS_MARKER << 128
+    for position, name in enumerate(STATUS_FLAGS):
+        if flags.get(name):
+            word |= 1 << (31 - position)
+    return word | last_op << 20 | layout_revision << 16 | read_data
+
+
+# =============================================================================
 # Chip
 # =============================================================================
 

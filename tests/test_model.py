@@ -9,8 +9,8 @@ import unittest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from aytos_model import (  # noqa: E402
-    ABORT_WORD, FV_TOP, GCM, GMAC, Aes128, Chip, Status, aad_block, bytes_to_words, frame_iv, frame_words,
-    gcm_encrypt, header_words, seal, setup_word, words_to_bytes)
+    ABORT_WORD, FV_TOP, GCM, GMAC, LAYOUT_REVISION, STATUS_FLAGS, Aes128, Chip, Status, aad_block, bytes_to_words,
+    frame_iv, frame_words, gcm_encrypt, header_words, seal, setup_word, status_word, words_to_bytes)
 
 KEY = bytes.fromhex("2b7e151628aed2a6abf7158809cf4f3c")
 OTHER_KEY = bytes.fromhex("000102030405060708090a0b0c0d0e0f")
@@ -325,6 +325,53 @@ class Freshness(unittest.TestCase):
         chip.port_reset()
         self.assertEqual(chip.next_fv(5), 4)
         self.assertEqual(status_of(chip.process(verify_frame(5, 4, b""))), Status.OK)
+
+
+
+# =============================================================================
+# Ring status word
+# =============================================================================
+
+class RingStatus(unittest.TestCase):
+    # The word that a ready, idle chip shifts out on the RTL
+    def test_ready_idle_chip(self):
+        self.assertEqual(LAYOUT_REVISION, 1)
+        self.assertEqual(f"{status_word(core_ready=True):036x}", "a5c300000000000000000000000020010000")
+
+    def test_flag_positions(self):
+        for position, name in enumerate(STATUS_FLAGS):
+            with self.subTest(flag=name):
+                self.assertEqual(status_word(**{name: True}) ^ status_word(), 1 << (31 - position))
+        self.assertEqual(status_word(busy=True) >> 31 & 1, 1)
+        self.assertEqual(status_word(key_load_aborted=True) >> 24 & 1, 1)
+
+    def test_fields(self):
+        word = status_word(last_op=3, read_data=0x9005, refused=True)
+        self.assertEqual(word >> 128, 0xA5C3)
+        self.assertEqual(word >> 32 & ((1 << 96) - 1), 0)
+        self.assertEqual(word >> 24 & 0xFF, 0x40)
+        self.assertEqual(word >> 20 & 0xF, 3)
+        self.assertEqual(word >> 16 & 0xF, LAYOUT_REVISION)
+        self.assertEqual(word & 0xFFFF, 0x9005)
+
+    # Full neighbours on both sides leave the field as it is
+    def test_layout_revision_field(self):
+        flags = {name: True for name in STATUS_FLAGS}
+        word = status_word(last_op=0xF, read_data=0xFFFF, **flags)
+        self.assertEqual(word >> 16 & 0xF, LAYOUT_REVISION)
+        release_1_2 = status_word(last_op=0xF, read_data=0xFFFF, layout_revision=0, **flags)
+        self.assertEqual(word ^ release_1_2, LAYOUT_REVISION << 16)
+        self.assertEqual(f"{release_1_2:036x}", "a5c3000000000000000000000000fff0ffff")
+
+    def test_bad_fields(self):
+        with self.assertRaises(ValueError):
+            status_word(last_op=16)
+        with self.assertRaises(ValueError):
+            status_word(layout_revision=16)
+        with self.assertRaises(ValueError):
+            status_word(read_data=0x10000)
+        with self.assertRaises(ValueError):
+            status_word(ready=True)
 
 
 if __name__ == "__main__":
