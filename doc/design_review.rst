@@ -13,9 +13,9 @@ a second review of the changed plan. Rows R21 and R22 are counterexamples
 found by the Murphi models of the ordering rules, and row R23 came from the
 reset runs of the testbench. Rows R24 to R29 came from the layout runs and
 the sign-off checks of the first full pass, and rows R30 to R43 from the
-closure of its misses. The plan was fixed as each row states, and the
-Aytos-CSE specification and interface specification describe the fixed
-design.
+closure of its misses. Row R44 comes from the metal-only change of
+release 1.3. The plan was fixed as each row states, and the Aytos-CSE
+specification and interface specification describe the fixed design.
 
 
 2 Findings
@@ -458,6 +458,17 @@ that does not exist yet is marked (planned).
        again); run 17 (no hold buffer in the ``shift`` step, 514 nets routed
        again instead of 5,380, the BIST address driver sized up by
        ``eco_fix``, signoff ``electrical`` with no pin over)
+   * - R44
+     - A part changed in metal could not be told from a release 1.2 part.
+       Status bits 19:16 read 0 on both, and no field of the status word
+       tells them apart.
+     - minor
+     - A 4-bit layout revision field in status bits 19:16 reads 0 on
+       release 1.2 parts and 1 on parts of the metal-only change
+       (release 1.3).
+     - ``+test=commands`` (status read after a ring reset and after each
+       command kind), run 19 (the metal-only change, signoff ``equiv``,
+       ``rtl`` and ``gatesim``) (layout run, not yet made)
 
 3 Checked and found sound
 =========================
