@@ -20,7 +20,7 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all synth resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix views picture clean FORCE
+.PHONY: all synth resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal views picture clean FORCE
 
 all: place
 
@@ -109,8 +109,9 @@ $(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
 # -----------------------------------------------------------------------------
 # Sign-off extracts the routed database; the ECO stage repairs what misses at
 # either corner with those parasitics and routes the patch. The hold ECO
-# and the hold fix after them (below) give the final layout (FINAL_STAGE).
-FINAL_STAGE  = eco_fix
+# and the hold fix after them (below) give release 1.2's layout, and the
+# metal-only change on it the final layout (FINAL_STAGE).
+FINAL_STAGE  = eco_metal
 ECO_SIGNOFF  = build/signoff/route_parasitics
 ECO_SPEF     = $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
@@ -170,6 +171,51 @@ $(BUILD)/stamps/eco_fix: FORCE
 $(BUILD)/eco_fix/aytos.odb: $(BUILD)/eco_hold/aytos.odb $(BUILD)/stamps/eco_fix $(FIX_SPEF)
 	ECO_SPEF_DIR=$(FIX_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_fix $< $(FIX_STEPS)
 
+# -----------------------------------------------------------------------------
+# Metal-only change on release 1.2's layout
+# -----------------------------------------------------------------------------
+# The layout revision field goes from the base's value to the layout's on
+# spare gates, with the base layers as they are (flow/eco_metal.tcl).
+LAYOUT_REVISION := 1
+
+$(BUILD)/stamps/eco_metal: FORCE
+	@$(STAMP) $@ $(BUILD)/eco_fix/aytos.def flow/common.tcl flow/routing.tcl flow/eco_metal.tcl \
+	    <(echo $(BASE_LAYOUT_REVISION) $(LAYOUT_REVISION))
+
+# A round that finds an old wire in a new pin's way leaves the flag "again",
+# and the next round routes that net too (flow/eco_metal.tcl).
+$(BUILD)/eco_metal/aytos.odb: $(BUILD)/eco_fix/aytos.odb $(BUILD)/stamps/eco_metal
+	rm -rf $(BUILD)/eco_metal
+	mkdir -p $(BUILD)/eco_metal
+	for round in 1 2 3; do \
+	    rm -f $(BUILD)/eco_metal/again; \
+	    ECO_METAL_IN=$< ECO_METAL_DIR=$(BUILD)/eco_metal ECO_METAL_ROUND=$$round \
+	        BASE_LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) LAYOUT_REVISION=$(LAYOUT_REVISION) \
+	        openroad -exit flow/eco_metal.tcl > $(BUILD)/eco_metal/round$$round.log 2>&1 \
+	        || { tail -20 $(BUILD)/eco_metal/round$$round.log; exit 1; }; \
+	    test -f $(BUILD)/eco_metal/again || break; \
+	done
+	test ! -f $(BUILD)/eco_metal/again && test -s $(BUILD)/eco_metal/aytos.def
+	cp $(BUILD)/eco_fix/aytos.sdc $(BUILD)/eco_metal/aytos.sdc
+
+# Slack through the changed nets in every mode and corner, on sign-off's
+# parasitics of the final layout
+ECO_PATHS_DIR = $(BUILD)/eco_metal/paths
+ECO_CORNERS   = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+eco-paths: $(BUILD)/eco_metal/aytos.odb
+	mkdir -p $(ECO_PATHS_DIR)
+	for mode in func shift mbist; do \
+	    for pair in $(ECO_CORNERS); do \
+	        corner=$${pair%%:*}; \
+	        PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$< PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef \
+	            PATHS_CHANGES=$(BUILD)/eco_metal/changes.txt PATHS_OUT=$(ECO_PATHS_DIR)/$${mode}_$$corner.txt \
+	            openroad -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(ECO_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	cat $(ECO_PATHS_DIR)/*_*.txt
+
 floorplan: $(BUILD)/floorplan/aytos.odb
 scan:      $(BUILD)/scan/aytos.odb
 pdn:       $(BUILD)/pdn/aytos.odb
@@ -180,6 +226,7 @@ route:     $(BUILD)/route/aytos.odb
 eco:       $(BUILD)/eco/aytos.odb
 eco_hold:  $(BUILD)/eco_hold/aytos.odb
 eco_fix:   $(BUILD)/eco_fix/aytos.odb
+eco_metal: $(BUILD)/eco_metal/aytos.odb
 
 # -----------------------------------------------------------------------------
 # Hand-off views: netlist, SDC, abstract LEF, and Liberty and SPEF per corner
@@ -256,15 +303,15 @@ PROJECT_CHECKS = check-floorplan check-floorplan-fault check-final-clock-gating 
                  check-top-layer check-top-layer-fault \
                  check-pad-supplies check-pad-supplies-fault pad-current check-pad-current-fault \
                  check-antenna-strict check-antenna-strict-fault \
-                 check-handoff-fault check-scan-vectors check-scan-vectors-fault
+                 check-handoff-fault check-scan-vectors check-scan-vectors-fault eco-paths
 
-.PHONY: signoff check-final-clock-gating
+.PHONY: signoff check-final-clock-gating eco-paths
 
 check-final-clock-gating: $(BUILD)/$(FINAL_STAGE)/aytos.odb
 	CHECK_DB=$< openroad -exit scripts/check_clock_gating.tcl
 
 # Every check runs, and the target fails if any one of them does
-signoff: views
+signoff: views $(BUILD)/resynth/aytos.v
 	status=0; \
 	signoff run signoff/aytos.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory handoff || { echo "MISS handoff"; status=1; }; \

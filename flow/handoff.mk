@@ -81,9 +81,15 @@ $(HANDOFF_DIR)/aytos_scan_vectors.txt: $(HANDOFF_DIR)/aytos_scan_chains.txt scri
 $(HANDOFF_DIR)/readback.log: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/doc/pads.rst scripts/handoff.py
 	$(HANDOFF_SCRIPT) readback --dir $(HANDOFF_DIR) --log $@
 
+# The manifest also lists every stage's database by checksum
+HANDOFF_STAGES   = floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal
+HANDOFF_STAGE_DB = $(BUILD)/synth/aytos.v $(BUILD)/resynth/aytos.v \
+                   $(foreach stage,$(HANDOFF_STAGES),$(BUILD)/$(stage)/aytos.odb) \
+                   $(BUILD)/eco_fix/aytos.def $(BUILD)/eco_metal/aytos.def
+
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/readback.log $(HANDOFF_DIR)/doc/tables.txt
 	$(HANDOFF_SCRIPT) manifest --dir $(HANDOFF_DIR) --db $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
-	    --signoff $(HANDOFF_SIGNOFF) --stage $(FINAL_STAGE) --out $@
+	    --signoff $(HANDOFF_SIGNOFF) --stage $(FINAL_STAGE) --stage-db $(HANDOFF_STAGE_DB) --out $@
 
 # -----------------------------------------------------------------------------
 # Documentation tables from the final layout

@@ -514,6 +514,14 @@ def manifest(arguments):
             problems.append(f"aytos.gds is not the GDS that {report_path} judged")
         rows.append((name, os.path.getsize(path), digest, source))
 
+    # Every stage's database, so that a later build or change can be compared
+    stage_rows = []
+    for path in arguments.stage_db or []:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            problems.append(f"missing or empty stage database {path}")
+            continue
+        stage_rows.append((path, os.path.getsize(path), sha256(path)))
+
     if problems:
         for problem in problems:
             print(f"MISS {problem}")
@@ -531,6 +539,11 @@ def manifest(arguments):
         out_file.write(f"{'file':{width}s}  {'bytes':>11s}  sha256{' ' * 58}  from\n")
         for name, size, digest, source in rows:
             out_file.write(f"{name:{width}s}  {size:11d}  {digest}  {source}\n")
+        if stage_rows:
+            stage_width = max(len(row[0]) for row in stage_rows)
+            out_file.write(f"\n{'stage database':{stage_width}s}  {'bytes':>11s}  sha256\n")
+            for path, size, digest in stage_rows:
+                out_file.write(f"{path:{stage_width}s}  {size:11d}  {digest}\n")
     print(f"wrote {arguments.out}: {len(rows)} files, stage {arguments.stage}, commit {commit}")
     print("HANDOFF PASS")
     return 0
@@ -617,6 +630,16 @@ def fault(arguments):
                                                       arguments.stage, "--out", os.path.join(work, "manifest.txt")],
                   r"MISS aytos.v is older than"))
 
+    # A stage database that was never built
+    work = os.path.join(arguments.work, "missing_stage")
+    fault_copy(arguments.dir, work)
+    missing = os.path.join(work, "no_stage", "aytos.odb")
+    cases.append(("stage database missing", ["manifest", "--dir", work, "--db", arguments.db, "--gds",
+                                             arguments.gds, "--signoff", arguments.signoff, "--stage",
+                                             arguments.stage, "--stage-db", arguments.db, missing,
+                                             "--out", os.path.join(work, "manifest.txt")],
+                  r"MISS missing or empty stage database"))
+
     for title, command, expected in cases:
         result = subprocess.run([sys.executable, os.path.abspath(__file__)] + command, capture_output=True, text=True)
         found = re.search(expected, result.stdout)
@@ -648,6 +671,7 @@ def main():
         sub.add_argument("--gds", required=True)
         sub.add_argument("--signoff", required=True)
         sub.add_argument("--stage", required=True)
+        sub.add_argument("--stage-db", nargs="*", help="stage databases listed with their checksums")
         if name == "manifest":
             sub.add_argument("--out", required=True)
         else:

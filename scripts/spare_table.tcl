@@ -14,13 +14,38 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # A group is named spare_<column>_<row>_<n> by flow/spares.tcl. Its place is
 # the mean centre of its gates and flops; tie cells do not count.
+# A cell is in use once an output drives a net or an input leaves the
+# group's tie nets
+proc spare_in_use {inst} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} {
+                return 1
+            }
+        } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set members [dict create]
 set contents [dict create]
+set in_use [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_(\d+)_(\d+)_\d+$} [$inst getName] -> column row]} continue
+    if {![regexp {^spare_(\d+)_(\d+)_(\d+)$} [$inst getName] -> column row number]} continue
     set master [[$inst getMaster] getName]
     set group  [format "%02d_%02d" $column $row]
     dict lappend contents $group $master
+    if {[spare_in_use $inst]} {
+        dict lappend in_use $group [list $number [string map {sg13g2_ ""} $master]]
+    }
     if {[string match sg13g2_tie* $master]} continue
     set box [$inst getBBox]
     dict lappend members $group [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -57,8 +82,12 @@ foreach group [lsort [dict keys $members]] {
     }
     set count [expr {[llength $points] / 2}]
     lassign [split $group _] column row
+    set used "none"
+    if {[dict exists $in_use $group]} {
+        set used [join [lmap cell [lsort -integer -index 0 [dict get $in_use $group]] {join $cell " "}] ", "]
+    }
     lappend rows [list "``spare_[scan $column %d]_[scan $row %d]``" [scan $column %d] [scan $row %d] \
-        [format %.1f [expr {$x / $count}]] [format %.1f [expr {$y / $count}]]]
+        [format %.1f [expr {$x / $count}]] [format %.1f [expr {$y / $count}]] $used]
 }
 
 # -----------------------------------------------------------------------------
@@ -92,6 +121,6 @@ dict for {master count} $counts {
     lappend content_rows [list "``$master``" $count]
 }
 write_table $::env(TABLE_DIR)/spare_cells.rst {Cell Count} $content_rows
-write_table $::env(TABLE_DIR)/spares.rst {Group Column Row {X (um)} {Y (um)}} $rows
+write_table $::env(TABLE_DIR)/spares.rst {Group Column Row {X (um)} {Y (um)} {In use}} $rows
 
-puts "SPARE TABLE: [llength $rows] groups of [llength $recipe] cells"
+puts "SPARE TABLE: [llength $rows] groups of [llength $recipe] cells, [dict size $in_use] in use"

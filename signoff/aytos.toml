@@ -5,17 +5,28 @@
 include = ["signoff/aytos.limits.toml", "signoff/aytos.sources.toml"]
 design  = "design.json"
 
-# The build and the layout stage that are judged: the routed chip for
-# sign-off, an earlier stage or another build for a trial of single checks
-# (signoff run ... -D stage=cts)
+# The build and the layout stage that are judged: the metal-only change on
+# release 1.2's layout for sign-off, an earlier stage or another build for a
+# trial of single checks (signoff run ... -D stage=cts)
 [vars]
 build = "build/aytos"
-stage = "eco_fix"
+stage = "eco_metal"
 
+# The synthesis netlist is the RTL as it stands, with the layout revision of
+# the change; the layout's base was synthesized with release 1.2's value.
 [files]
-synth = "$build/synth/aytos.v"
+synth = "$build/resynth/aytos.v"
 odb   = "$build/$stage/aytos.odb"
 gds   = "$build/gds/aytos.gds"
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+[frozen]
+start  = "$build/eco_fix/aytos.odb"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 changes release 1.2's layout on Metal1 to Metal5 only, on spare gates"
 
 # ------------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells

@@ -1,0 +1,356 @@
+# =============================================================================
+# eco_metal.tcl : metal-only change of the layout revision field
+# =============================================================================
+# Status bits 19:16 are ring shift-register bits whose update value is a
+# constant. Each bit whose value changes gets its next-state logic from the
+# spare group nearest its register. Only pins are disconnected and
+# connected, and only the changed nets are routed again: no cell is added,
+# removed, moved or resized, fillers and decaps included.
+
+source flow/common.tcl
+source flow/routing.tcl
+
+set out_dir      $::env(ECO_METAL_DIR)
+set round        $::env(ECO_METAL_ROUND)
+set old_revision $::env(BASE_LAYOUT_REVISION)
+set new_revision $::env(LAYOUT_REVISION)
+set started      [clock seconds]
+
+# The first round changes the base; each later one starts from the round
+# before it
+read_physical_views
+if {$round == 1} {
+    read_db $::env(ECO_METAL_IN)
+} else {
+    read_db $out_dir/round[expr {$round - 1}].odb
+}
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+file mkdir $out_dir
+
+# -----------------------------------------------------------------------------
+# Queries
+# -----------------------------------------------------------------------------
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc input_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The update net must come from the ring_upd pad through buffers alone
+proc check_update_net {net} {
+    set path [list [$net getName]]
+    while {1} {
+        set inst [[driver_of $net] getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_IOPadIn"} {
+            if {[$inst getName] ne "u_pad_ring_upd"} {
+                error "update net [lindex $path 0] starts at pad [$inst getName]"
+            }
+            return [join $path " < "]
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            error "update net [lindex $path 0] passes $master [$inst getName]"
+        }
+        set net [input_net $inst A]
+        lappend path [$net getName]
+    }
+}
+
+# A spare gate is free while every input is on its group's tie net and
+# its output drives nothing
+proc spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[$iterm getNet] ne "NULL"} {
+                return 0
+            }
+        } elseif {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Spare groups by name, with their gate and flop centres
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\d+)_\d+$} [$inst getName] -> column row]} continue
+    dict lappend groups spare_${column}_${row} $inst
+}
+
+proc group_centre {members} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach inst $members {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+        incr count
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc free_gate {members master taken} {
+    foreach inst $members {
+        if {[[$inst getMaster] getName] eq $master && $inst ni $taken && [spare_free $inst]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+# -----------------------------------------------------------------------------
+# Changed bits and rewiring, in the first round
+# -----------------------------------------------------------------------------
+if {$round == 1} {
+    # Bit 16 + k of the status word is ring bit 16 + k. At an update edge it
+    # loads revision bit k, and otherwise the bit below.
+    set changes {}
+    for {set k 0} {$k < 4} {incr k} {
+        set old_bit [expr {($old_revision >> $k) & 1}]
+        set new_bit [expr {($new_revision >> $k) & 1}]
+        if {$old_bit == $new_bit} continue
+        if {$new_bit == 0} {
+            error "revision bit $k goes from 1 to 0, which this stage does not wire"
+        }
+        lappend changes [expr {16 + $k}]
+    }
+    if {[llength $changes] == 0} {
+        error "layout revision $new_revision equals the base's $old_revision"
+    }
+
+    # Rewiring
+    set report [open $out_dir/changes.txt w]
+    puts $report [format "layout revision %d to %d, status bits %s" $old_revision $new_revision [join $changes ", "]]
+    set rerouted {}
+    set taken {}
+
+    foreach bit $changes {
+        # Bus bits are stored with escaped brackets
+        set q_net    [$block findNet "u_core.u_ring.shift_q\\\[$bit\\\]"]
+        set prev_net [$block findNet "u_core.u_ring.shift_q\\\[[expr {$bit - 1}]\\\]"]
+        if {$q_net eq "NULL" || $prev_net eq "NULL"} {
+            error "ring bits [expr {$bit - 1}] and $bit not found"
+        }
+        set register [[driver_of $q_net] getInst]
+        set d_iterm  [$register findITerm D]
+        set old_net  [$d_iterm getNet]
+
+        # Present logic: D = nor2b(A = update, B_N = bit below) loads 0
+        set old_gate [[driver_of $old_net] getInst]
+        if {[[$old_gate getMaster] getName] ne "sg13g2_nor2b_1" || [input_net $old_gate B_N] ne $prev_net} {
+            error "[$register getName]/D is not driven by a nor2b of the bit below"
+        }
+        set update_net [input_net $old_gate A]
+        set update_path [check_update_net $update_net]
+
+        # Nearest group with a free nor2 and inverter
+        lassign [centre $register] rx ry
+        set best ""
+        dict for {name members} $groups {
+            set nor [free_gate $members sg13g2_nor2_2 $taken]
+            set inv [free_gate $members sg13g2_inv_2 $taken]
+            if {$nor eq "" || $inv eq ""} continue
+            lassign [group_centre $members] gx gy
+            set distance [expr {abs($gx - $rx) + abs($gy - $ry)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $name $distance $nor $inv $gx $gy]
+            }
+        }
+        if {$best eq ""} {
+            error "no spare group has a free nor2 and inverter"
+        }
+        lassign $best group distance nor inv gx gy
+        lappend taken $nor $inv
+
+        # New logic: D = inv(nor2(update, bit below)) loads 1
+        set tie_nets {}
+        foreach iterm [list [$nor findITerm A] [$nor findITerm B] [$inv findITerm A]] {
+            set tie [$iterm getNet]
+            if {$tie ni $tie_nets} {
+                lappend tie_nets $tie
+            }
+        }
+        foreach object [concat [list $nor $inv] $tie_nets] {
+            $object setDoNotTouch 0
+        }
+        set nor_net [odb::dbNet_create $block "eco_metal_shift_q${bit}_n"]
+        set d_net   [odb::dbNet_create $block "eco_metal_shift_q${bit}_d"]
+        foreach {iterm net} [list [$nor findITerm A] $update_net [$nor findITerm B] $prev_net \
+                                  [$nor findITerm Y] $nor_net [$inv findITerm A] $nor_net \
+                                  [$inv findITerm Y] $d_net] {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        $d_iterm disconnect
+        $d_iterm connect $d_net
+
+        # The old gate keeps its inputs, and its output net goes with its wire
+        set old_name [$old_net getName]
+        [$old_gate findITerm Y] disconnect
+        if {[$old_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$old_net getWire]
+        }
+        odb::dbNet_destroy $old_net
+        foreach object [concat [list $nor $inv] $tie_nets] {
+            $object setDoNotTouch 1
+        }
+
+        foreach net [concat [list $update_net $prev_net $nor_net $d_net] $tie_nets] {
+            if {$net ni $rerouted} {
+                lappend rerouted $net
+            }
+        }
+        puts $report [format "bit %d: register %s at (%.1f, %.1f) um" $bit [$register getName] $rx $ry]
+        puts $report [format "  old logic %s %s, output cut with its net %s" \
+            [[$old_gate getMaster] getName] [$old_gate getName] $old_name]
+        puts $report [format "  update net %s" $update_path]
+        puts $report [format "  spare group %s at (%.1f, %.1f) um, %.1f um from the register" $group $gx $gy $distance]
+        puts $report [format "  %s %s: A %s, B %s, Y %s" [[$nor getMaster] getName] [$nor getName] \
+            [$update_net getName] [$prev_net getName] [$nor_net getName]]
+        puts $report [format "  %s %s: A %s, Y %s to %s/D" [[$inv getMaster] getName] [$inv getName] \
+            [$nor_net getName] [$d_net getName] [$register getName]]
+        puts $report [format "  cut from tie nets %s" [join [lmap net $tie_nets {$net getName}] ", "]]
+    }
+} else {
+    set report [open $out_dir/changes.txt a]
+    set reroute_file [open $out_dir/reroute.txt]
+    set rerouted [lmap name [split [string trim [read $reroute_file]] "\n"] {$block findNet $name}]
+    close $reroute_file
+}
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+# The wires of the changed nets are removed and those nets routed again.
+# On a routed database the detailed router's first three passes route only
+# nets without wires and keep every other wire as an obstacle; the later
+# passes would rip up old nets round any marker. The router marks about 540
+# places on release 1.2's own wiring (Metal1 spacing to the rails beside
+# clock nets) that the kit's deck passes, so a round stops after those three
+# passes. A marker between a changed net and an old signal net means that
+# the old wire blocks a new pin's access. The round then ends without a
+# result, and the next round, in a session of its own, routes that net again
+# with the changed nets.
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set_routing_capacity
+global_route -congestion_iterations 50
+detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 2 -verbose 1
+
+set names [lmap net $rerouted {$net getName}]
+set blockers {}
+set on_changed 0
+set drc [open $out_dir/drc.rpt]
+while {[gets $drc line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set nets [lmap source [regexp -all -inline {\S+} $sources] {regsub {^net:} $source ""}]
+    set hit 0
+    foreach name $nets {
+        if {$name in $names} {
+            set hit 1
+        }
+    }
+    if {!$hit} continue
+    incr on_changed
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$name ni $names && $name ni $blockers && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend blockers $name
+        }
+    }
+}
+close $drc
+puts $report [format "routing round %d: %d router markers on changed nets, %d s" \
+    $round $on_changed [expr {[clock seconds] - $started}]]
+
+if {$on_changed > 0} {
+    if {$round == 3 || [llength $blockers] == 0} {
+        close $report
+        error "$on_changed router markers on the changed nets in round $round: $out_dir/drc.rpt"
+    }
+    foreach name $blockers {
+        puts $report "  $name blocks a changed pin and is routed again"
+    }
+    set reroute_file [open $out_dir/reroute.txt w]
+    puts $reroute_file [join [concat $names $blockers] "\n"]
+    close $reroute_file
+    close $report
+    write_db $out_dir/round$round.odb
+    set again [open $out_dir/again w]
+    close $again
+    exit
+}
+
+# A diode would be a new cell, so an antenna miss stops the stage
+if {[check_antennas -report_file $out_dir/antenna.rpt]} {
+    error "the changed nets break an antenna rule: $out_dir/antenna.rpt"
+}
+
+# Routed length from the wire's own segments
+proc wire_length {net} {
+    global dbu
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+                || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+            set last {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return [expr {$length / double($dbu)}]
+}
+
+puts $report "nets routed again:"
+foreach net $rerouted {
+    puts $report [format "  %-32s %4d pins %8.1f um" [$net getName] [llength [$net getITerms]] [wire_length $net]]
+}
+close $report
+
+write_db  $out_dir/aytos.odb
+write_def $out_dir/aytos.def
+write_verilog $out_dir/aytos.v
+write_verilog -include_pwr_gnd $out_dir/aytos_pg.v
