@@ -182,20 +182,28 @@ $(BUILD)/stamps/eco_metal: FORCE
 	@$(STAMP) $@ $(BUILD)/eco_fix/aytos.def flow/common.tcl flow/routing.tcl flow/eco_metal.tcl \
 	    <(echo $(BASE_LAYOUT_REVISION) $(LAYOUT_REVISION))
 
-# A round that finds an old wire in a new pin's way leaves the flag "again",
-# and the next round routes that net too (flow/eco_metal.tcl).
+# Each routing round starts from the base, and a round that finds an old
+# wire in a new pin's way leaves the flag "again" for the next. The assembly
+# then takes only the routed nets' wires from the last round
+# (flow/eco_metal.tcl).
+ECO_METAL_RUN = ECO_METAL_IN=$(BUILD)/eco_fix/aytos.odb ECO_METAL_DIR=$(BUILD)/eco_metal \
+                BASE_LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) LAYOUT_REVISION=$(LAYOUT_REVISION) \
+                openroad -exit flow/eco_metal.tcl
+
 $(BUILD)/eco_metal/aytos.odb: $(BUILD)/eco_fix/aytos.odb $(BUILD)/stamps/eco_metal
 	rm -rf $(BUILD)/eco_metal
 	mkdir -p $(BUILD)/eco_metal
+	date +%s > $(BUILD)/eco_metal/started
 	for round in 1 2 3; do \
 	    rm -f $(BUILD)/eco_metal/again; \
-	    ECO_METAL_IN=$< ECO_METAL_DIR=$(BUILD)/eco_metal ECO_METAL_ROUND=$$round \
-	        BASE_LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) LAYOUT_REVISION=$(LAYOUT_REVISION) \
-	        openroad -exit flow/eco_metal.tcl > $(BUILD)/eco_metal/round$$round.log 2>&1 \
+	    ECO_METAL_STEP=route ECO_METAL_ROUND=$$round $(ECO_METAL_RUN) > $(BUILD)/eco_metal/round$$round.log 2>&1 \
 	        || { tail -20 $(BUILD)/eco_metal/round$$round.log; exit 1; }; \
 	    test -f $(BUILD)/eco_metal/again || break; \
 	done
-	test ! -f $(BUILD)/eco_metal/again && test -s $(BUILD)/eco_metal/aytos.def
+	test ! -f $(BUILD)/eco_metal/again
+	ECO_METAL_STEP=assemble $(ECO_METAL_RUN) > $(BUILD)/eco_metal/assemble.log 2>&1 \
+	    || (tail -20 $(BUILD)/eco_metal/assemble.log; false)
+	echo "stage time $$(( $$(date +%s) - $$(cat $(BUILD)/eco_metal/started) )) s" >> $(BUILD)/eco_metal/changes.txt
 	cp $(BUILD)/eco_fix/aytos.sdc $(BUILD)/eco_metal/aytos.sdc
 
 # Slack through the changed nets in every mode and corner, on sign-off's

@@ -11,19 +11,14 @@ source flow/common.tcl
 source flow/routing.tcl
 
 set out_dir      $::env(ECO_METAL_DIR)
-set round        $::env(ECO_METAL_ROUND)
+set step         $::env(ECO_METAL_STEP)
 set old_revision $::env(BASE_LAYOUT_REVISION)
 set new_revision $::env(LAYOUT_REVISION)
 set started      [clock seconds]
 
-# The first round changes the base; each later one starts from the round
-# before it
+# Every session starts from the base and makes the same changes
 read_physical_views
-if {$round == 1} {
-    read_db $::env(ECO_METAL_IN)
-} else {
-    read_db $out_dir/round[expr {$round - 1}].odb
-}
+read_db $::env(ECO_METAL_IN)
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $out_dir
@@ -123,192 +118,297 @@ proc free_gate {members master taken} {
 }
 
 # -----------------------------------------------------------------------------
-# Changed bits and rewiring, in the first round
+# Changed bits and rewiring
 # -----------------------------------------------------------------------------
-if {$round == 1} {
-    # Bit 16 + k of the status word is ring bit 16 + k. At an update edge it
-    # loads revision bit k, and otherwise the bit below.
-    set changes {}
-    for {set k 0} {$k < 4} {incr k} {
-        set old_bit [expr {($old_revision >> $k) & 1}]
-        set new_bit [expr {($new_revision >> $k) & 1}]
-        if {$old_bit == $new_bit} continue
-        if {$new_bit == 0} {
-            error "revision bit $k goes from 1 to 0, which this stage does not wire"
-        }
-        lappend changes [expr {16 + $k}]
+# Bit 16 + k of the status word is ring bit 16 + k. At an update edge it
+# loads revision bit k, and otherwise the bit below.
+set changes {}
+for {set k 0} {$k < 4} {incr k} {
+    set old_bit [expr {($old_revision >> $k) & 1}]
+    set new_bit [expr {($new_revision >> $k) & 1}]
+    if {$old_bit == $new_bit} continue
+    if {$new_bit == 0} {
+        error "revision bit $k goes from 1 to 0, which this stage does not wire"
     }
-    if {[llength $changes] == 0} {
-        error "layout revision $new_revision equals the base's $old_revision"
-    }
-
-    # Rewiring
-    set report [open $out_dir/changes.txt w]
-    puts $report [format "layout revision %d to %d, status bits %s" $old_revision $new_revision [join $changes ", "]]
-    set rerouted {}
-    set taken {}
-
-    foreach bit $changes {
-        # Bus bits are stored with escaped brackets
-        set q_net    [$block findNet "u_core.u_ring.shift_q\\\[$bit\\\]"]
-        set prev_net [$block findNet "u_core.u_ring.shift_q\\\[[expr {$bit - 1}]\\\]"]
-        if {$q_net eq "NULL" || $prev_net eq "NULL"} {
-            error "ring bits [expr {$bit - 1}] and $bit not found"
-        }
-        set register [[driver_of $q_net] getInst]
-        set d_iterm  [$register findITerm D]
-        set old_net  [$d_iterm getNet]
-
-        # Present logic: D = nor2b(A = update, B_N = bit below) loads 0
-        set old_gate [[driver_of $old_net] getInst]
-        if {[[$old_gate getMaster] getName] ne "sg13g2_nor2b_1" || [input_net $old_gate B_N] ne $prev_net} {
-            error "[$register getName]/D is not driven by a nor2b of the bit below"
-        }
-        set update_net [input_net $old_gate A]
-        set update_path [check_update_net $update_net]
-
-        # Nearest group with a free nor2 and inverter
-        lassign [centre $register] rx ry
-        set best ""
-        dict for {name members} $groups {
-            set nor [free_gate $members sg13g2_nor2_2 $taken]
-            set inv [free_gate $members sg13g2_inv_2 $taken]
-            if {$nor eq "" || $inv eq ""} continue
-            lassign [group_centre $members] gx gy
-            set distance [expr {abs($gx - $rx) + abs($gy - $ry)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $name $distance $nor $inv $gx $gy]
-            }
-        }
-        if {$best eq ""} {
-            error "no spare group has a free nor2 and inverter"
-        }
-        lassign $best group distance nor inv gx gy
-        lappend taken $nor $inv
-
-        # New logic: D = inv(nor2(update, bit below)) loads 1
-        set tie_nets {}
-        foreach iterm [list [$nor findITerm A] [$nor findITerm B] [$inv findITerm A]] {
-            set tie [$iterm getNet]
-            if {$tie ni $tie_nets} {
-                lappend tie_nets $tie
-            }
-        }
-        foreach object [concat [list $nor $inv] $tie_nets] {
-            $object setDoNotTouch 0
-        }
-        set nor_net [odb::dbNet_create $block "eco_metal_shift_q${bit}_n"]
-        set d_net   [odb::dbNet_create $block "eco_metal_shift_q${bit}_d"]
-        foreach {iterm net} [list [$nor findITerm A] $update_net [$nor findITerm B] $prev_net \
-                                  [$nor findITerm Y] $nor_net [$inv findITerm A] $nor_net \
-                                  [$inv findITerm Y] $d_net] {
-            if {[$iterm getNet] ne "NULL"} {
-                $iterm disconnect
-            }
-            $iterm connect $net
-        }
-        $d_iterm disconnect
-        $d_iterm connect $d_net
-
-        # The old gate keeps its inputs, and its output net goes with its wire
-        set old_name [$old_net getName]
-        [$old_gate findITerm Y] disconnect
-        if {[$old_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$old_net getWire]
-        }
-        odb::dbNet_destroy $old_net
-        foreach object [concat [list $nor $inv] $tie_nets] {
-            $object setDoNotTouch 1
-        }
-
-        foreach net [concat [list $update_net $prev_net $nor_net $d_net] $tie_nets] {
-            if {$net ni $rerouted} {
-                lappend rerouted $net
-            }
-        }
-        puts $report [format "bit %d: register %s at (%.1f, %.1f) um" $bit [$register getName] $rx $ry]
-        puts $report [format "  old logic %s %s, output cut with its net %s" \
-            [[$old_gate getMaster] getName] [$old_gate getName] $old_name]
-        puts $report [format "  update net %s" $update_path]
-        puts $report [format "  spare group %s at (%.1f, %.1f) um, %.1f um from the register" $group $gx $gy $distance]
-        puts $report [format "  %s %s: A %s, B %s, Y %s" [[$nor getMaster] getName] [$nor getName] \
-            [$update_net getName] [$prev_net getName] [$nor_net getName]]
-        puts $report [format "  %s %s: A %s, Y %s to %s/D" [[$inv getMaster] getName] [$inv getName] \
-            [$nor_net getName] [$d_net getName] [$register getName]]
-        puts $report [format "  cut from tie nets %s" [join [lmap net $tie_nets {$net getName}] ", "]]
-    }
-} else {
-    set report [open $out_dir/changes.txt a]
-    set reroute_file [open $out_dir/reroute.txt]
-    set rerouted [lmap name [split [string trim [read $reroute_file]] "\n"] {$block findNet $name}]
-    close $reroute_file
+    lappend changes [expr {16 + $k}]
+}
+if {[llength $changes] == 0} {
+    error "layout revision $new_revision equals the base's $old_revision"
 }
 
-# -----------------------------------------------------------------------------
-# Routing of the changed nets
-# -----------------------------------------------------------------------------
-# The wires of the changed nets are removed and those nets routed again.
-# On a routed database the detailed router's first three passes route only
-# nets without wires and keep every other wire as an obstacle; the later
-# passes would rip up old nets round any marker. The router marks about 540
-# places on release 1.2's own wiring (Metal1 spacing to the rails beside
-# clock nets) that the kit's deck passes, so a round stops after those three
-# passes. A marker between a changed net and an old signal net means that
-# the old wire blocks a new pin's access. The round then ends without a
-# result, and the next round, in a session of its own, routes that net again
-# with the changed nets.
+# Rewiring
+set edits [list [format "layout revision %d to %d, status bits %s" $old_revision $new_revision [join $changes ", "]]]
+set rerouted {}
+set taken {}
+
+foreach bit $changes {
+    # Bus bits are stored with escaped brackets
+    set q_net    [$block findNet "u_core.u_ring.shift_q\\\[$bit\\\]"]
+    set prev_net [$block findNet "u_core.u_ring.shift_q\\\[[expr {$bit - 1}]\\\]"]
+    if {$q_net eq "NULL" || $prev_net eq "NULL"} {
+        error "ring bits [expr {$bit - 1}] and $bit not found"
+    }
+    set register [[driver_of $q_net] getInst]
+    set d_iterm  [$register findITerm D]
+    set old_net  [$d_iterm getNet]
+
+    # Present logic: D = nor2b(A = update, B_N = bit below) loads 0
+    set old_gate [[driver_of $old_net] getInst]
+    if {[[$old_gate getMaster] getName] ne "sg13g2_nor2b_1" || [input_net $old_gate B_N] ne $prev_net} {
+        error "[$register getName]/D is not driven by a nor2b of the bit below"
+    }
+    set update_net [input_net $old_gate A]
+    set update_path [check_update_net $update_net]
+
+    # Nearest group with a free nor2 and inverter
+    lassign [centre $register] rx ry
+    set best ""
+    dict for {name members} $groups {
+        set nor [free_gate $members sg13g2_nor2_2 $taken]
+        set inv [free_gate $members sg13g2_inv_2 $taken]
+        if {$nor eq "" || $inv eq ""} continue
+        lassign [group_centre $members] gx gy
+        set distance [expr {abs($gx - $rx) + abs($gy - $ry)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $name $distance $nor $inv $gx $gy]
+        }
+    }
+    if {$best eq ""} {
+        error "no spare group has a free nor2 and inverter"
+    }
+    lassign $best group distance nor inv gx gy
+    lappend taken $nor $inv
+
+    # New logic: D = inv(nor2(update, bit below)) loads 1
+    set tie_nets {}
+    foreach iterm [list [$nor findITerm A] [$nor findITerm B] [$inv findITerm A]] {
+        set tie [$iterm getNet]
+        if {$tie ni $tie_nets} {
+            lappend tie_nets $tie
+        }
+    }
+    foreach object [concat [list $nor $inv] $tie_nets] {
+        $object setDoNotTouch 0
+    }
+    set nor_net [odb::dbNet_create $block "eco_metal_shift_q${bit}_n"]
+    set d_net   [odb::dbNet_create $block "eco_metal_shift_q${bit}_d"]
+    foreach {iterm net} [list [$nor findITerm A] $update_net [$nor findITerm B] $prev_net \
+                              [$nor findITerm Y] $nor_net [$inv findITerm A] $nor_net \
+                              [$inv findITerm Y] $d_net] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    $d_iterm disconnect
+    $d_iterm connect $d_net
+
+    # The old gate keeps its inputs, and its output net goes with its wire
+    set old_name [$old_net getName]
+    [$old_gate findITerm Y] disconnect
+    if {[$old_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old_net getWire]
+    }
+    odb::dbNet_destroy $old_net
+    foreach object [concat [list $nor $inv] $tie_nets] {
+        $object setDoNotTouch 1
+    }
+
+    foreach net [concat [list $update_net $prev_net $nor_net $d_net] $tie_nets] {
+        if {$net ni $rerouted} {
+            lappend rerouted $net
+        }
+    }
+    lappend edits [format "bit %d: register %s at (%.1f, %.1f) um" $bit [$register getName] $rx $ry]
+    lappend edits [format "  old logic %s %s, output cut with its net %s" \
+        [[$old_gate getMaster] getName] [$old_gate getName] $old_name]
+    lappend edits [format "  update net %s" $update_path]
+    lappend edits [format "  spare group %s at (%.1f, %.1f) um, %.1f um from the register" $group $gx $gy $distance]
+    lappend edits [format "  %s %s: A %s, B %s, Y %s" [[$nor getMaster] getName] [$nor getName] \
+        [$update_net getName] [$prev_net getName] [$nor_net getName]]
+    lappend edits [format "  %s %s: A %s, Y %s to %s/D" [[$inv getMaster] getName] [$inv getName] \
+        [$nor_net getName] [$d_net getName] [$register getName]]
+    lappend edits [format "  cut from tie nets %s" [join [lmap net $tie_nets {$net getName}] ", "]]
+}
+
+# Old nets found in a new pin's way by an earlier round
+if {[file exists $out_dir/reroute.txt]} {
+    set reroute_file [open $out_dir/reroute.txt]
+    foreach name [split [string trim [read $reroute_file]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of $out_dir/reroute.txt is not in the base"
+        }
+        if {$net ni $rerouted} {
+            lappend rerouted $net
+        }
+    }
+    close $reroute_file
+}
 foreach net $rerouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 
-set_routing_capacity
-global_route -congestion_iterations 50
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 2 -verbose 1
-
+# -----------------------------------------------------------------------------
+# Routing rounds
+# -----------------------------------------------------------------------------
+# On a routed database the detailed router's first three passes route only
+# nets without wires and keep every other wire as an obstacle; the later
+# passes would rip up old nets round any marker, so a round stops after
+# those three. The router also rewrites nets of a nondefault rule near its
+# work without their tapered ends, which widens them (212 clock nets in the
+# first trial, with about 540 markers at the rails). A round therefore only
+# routes and writes a DEF, and the assembly below takes from it the wires of
+# the nets routed again and nothing else. A marker between a changed net and
+# an old signal net means that the old wire blocks a new pin's access, so
+# that net joins the changed nets in the next round.
 set names [lmap net $rerouted {$net getName}]
-set blockers {}
-set on_changed 0
-set drc [open $out_dir/drc.rpt]
-while {[gets $drc line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set nets [lmap source [regexp -all -inline {\S+} $sources] {regsub {^net:} $source ""}]
-    set hit 0
-    foreach name $nets {
-        if {$name in $names} {
-            set hit 1
-        }
-    }
-    if {!$hit} continue
-    incr on_changed
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$name ni $names && $name ni $blockers && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend blockers $name
-        }
-    }
-}
-close $drc
-puts $report [format "routing round %d: %d router markers on changed nets, %d s" \
-    $round $on_changed [expr {[clock seconds] - $started}]]
+if {$step eq "route"} {
+    set round $::env(ECO_METAL_ROUND)
+    set_routing_capacity
+    global_route -congestion_iterations 50
+    detailed_route -output_drc $out_dir/drc_$round.rpt -droute_end_iter 2 -verbose 1
+    write_def $out_dir/routed.def
 
-if {$on_changed > 0} {
-    if {$round == 3 || [llength $blockers] == 0} {
-        close $report
-        error "$on_changed router markers on the changed nets in round $round: $out_dir/drc.rpt"
+    set blockers {}
+    set on_changed 0
+    set drc [open $out_dir/drc_$round.rpt]
+    while {[gets $drc line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set nets [lmap source [regexp -all -inline {\S+} $sources] {regsub {^net:} $source ""}]
+        set hit 0
+        foreach name $nets {
+            if {$name in $names} {
+                set hit 1
+            }
+        }
+        if {!$hit} continue
+        incr on_changed
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$name ni $names && $name ni $blockers && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend blockers $name
+            }
+        }
     }
+    close $drc
+
+    set rounds [open $out_dir/rounds.txt a]
+    puts $rounds [format "routing round %d: %d nets, %d router markers on them, %d s" \
+        $round [llength $names] $on_changed [expr {[clock seconds] - $started}]]
     foreach name $blockers {
-        puts $report "  $name blocks a changed pin and is routed again"
+        puts $rounds "  $name blocks a changed pin and is routed again"
     }
-    set reroute_file [open $out_dir/reroute.txt w]
-    puts $reroute_file [join [concat $names $blockers] "\n"]
-    close $reroute_file
-    close $report
-    write_db $out_dir/round$round.odb
-    set again [open $out_dir/again w]
-    close $again
+    close $rounds
+    if {$on_changed > 0} {
+        if {$round == 3 || [llength $blockers] == 0} {
+            error "$on_changed router markers on the changed nets in round $round: $out_dir/drc_$round.rpt"
+        }
+        set reroute_file [open $out_dir/reroute.txt a]
+        puts $reroute_file [join $blockers "\n"]
+        close $reroute_file
+        close [open $out_dir/again w]
+    }
     exit
+}
+
+# -----------------------------------------------------------------------------
+# Assembly
+# -----------------------------------------------------------------------------
+# The base keeps every wire but those of the nets routed again, which are
+# encoded from the last round's DEF
+proc route_text {path names} {
+    set found [dict create]
+    set def [open $path]
+    set inside 0
+    set name ""
+    while {[gets $def line] >= 0} {
+        if {[string match "NETS *" $line]} {
+            set inside 1
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {!$inside} continue
+        set line [string trim $line]
+        if {[regexp {^- (\S+)} $line -> first]} {
+            set name [expr {$first in $names ? $first : ""}]
+            set text ""
+        }
+        if {$name eq ""} continue
+        append text " $line"
+        if {[string match "*;" $line]} {
+            dict set found $name $text
+            set name ""
+        }
+    }
+    close $def
+    return $found
+}
+
+proc encode_route {block net text} {
+    set tech [$block getTech]
+    if {![regexp {\+ ROUTED (.*);\s*$} $text -> routing]} {
+        error "no routing for [$net getName] in the routed DEF"
+    }
+    if {[regexp {TAPER|STYLE|VIRTUAL|MASK|NONDEFAULTRULE} $text]} {
+        error "[$net getName] has DEF routing that this stage does not encode"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path [split [regsub -all {\s+NEW\s+} [string trim $routing] "\n"] "\n"] {
+        set tokens [regexp -all -inline {\(\s*[^)]*\)|\S+} $path]
+        set layer [$tech findLayer [lindex $tokens 0]]
+        if {$layer eq "NULL"} {
+            error "unknown layer in [$net getName]: $path"
+        }
+        $encoder newPath $layer ROUTED
+        set x ""
+        set y ""
+        for {set index 1} {$index < [llength $tokens]} {incr index} {
+            set token [lindex $tokens $index]
+            if {[string index $token 0] eq "("} {
+                set values [regexp -all -inline {\S+} [string trim $token "()"]]
+                if {[lindex $values 0] ne "*"} {
+                    set x [lindex $values 0]
+                }
+                if {[lindex $values 1] ne "*"} {
+                    set y [lindex $values 1]
+                }
+                if {[llength $values] == 3} {
+                    $encoder addPoint $x $y [lindex $values 2]
+                } else {
+                    $encoder addPoint $x $y
+                }
+            } elseif {$token eq "RECT"} {
+                incr index
+                $encoder addRect {*}[regexp -all -inline {\S+} [string trim [lindex $tokens $index] "()"]]
+            } else {
+                set via [$block findVia $token]
+                if {$via ne "NULL"} {
+                    $encoder addVia $via
+                } else {
+                    set via [$tech findVia $token]
+                    if {$via eq "NULL"} {
+                        error "unknown via $token in [$net getName]"
+                    }
+                    $encoder addTechVia $via
+                }
+            }
+        }
+    }
+    $encoder end
+}
+
+set routes [route_text $out_dir/routed.def $names]
+foreach net $rerouted {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![dict exists $routes [$net getName]]} {
+        error "[$net getName] is not in $out_dir/routed.def"
+    }
+    encode_route $block $net [dict get $routes [$net getName]]
 }
 
 # A diode would be a new cell, so an antenna miss stops the stage
@@ -344,6 +444,11 @@ proc wire_length {net} {
     return [expr {$length / double($dbu)}]
 }
 
+set report [open $out_dir/changes.txt w]
+puts $report [join $edits "\n"]
+set rounds [open $out_dir/rounds.txt]
+puts -nonewline $report [read $rounds]
+close $rounds
 puts $report "nets routed again:"
 foreach net $rerouted {
     puts $report [format "  %-32s %4d pins %8.1f um" [$net getName] [llength [$net getITerms]] [wire_length $net]]
