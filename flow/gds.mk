@@ -7,7 +7,7 @@
 
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: gds gds-picture gds-density
+.PHONY: gds gds-picture gds-density base-gds base-gds-compare
 
 $(BUILD)/stamps/gds: FORCE
 	@$(STAMP) $@ $(BUILD)/$(FINAL_STAGE)/aytos.def flow/gds.py flow/fill.py
@@ -21,6 +21,25 @@ $(BUILD)/gds/aytos.gds: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/stamps/gds
 	grep -q "wrote " $(BUILD)/gds/gds.log || (tail -20 $(BUILD)/gds/gds.log; rm -f $(BUILD)/gds/aytos.gds; false)
 
 gds: $(BUILD)/gds/aytos.gds
+
+# GDS of the base layout (eco_fix), which must equal release 1.2's record for
+# record apart from the dates of its header records
+BASE_GDS = $(BUILD)/gds_base/aytos.gds
+
+$(BASE_GDS): $(BUILD)/eco_fix/aytos.odb flow/gds.py flow/fill.py
+	mkdir -p $(BUILD)/gds_base/home
+	HOME=$(abspath $(BUILD)/gds_base/home) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
+	    klayout -n sg13g2 -zz -r flow/gds.py \
+	    -rd def_file=$(BUILD)/eco_fix/aytos.def -rd gds_file=$@ \
+	    > $(BUILD)/gds_base/gds.log 2>&1 || (tail -20 $(BUILD)/gds_base/gds.log; rm -f $@; false)
+	grep -q "wrote " $(BUILD)/gds_base/gds.log || (tail -20 $(BUILD)/gds_base/gds.log; rm -f $@; false)
+
+base-gds: $(BASE_GDS)
+
+# RELEASE_GDS names a GDS of the released base to compare with
+base-gds-compare: $(BASE_GDS)
+	test -n "$(RELEASE_GDS)"
+	python3 scripts/gds_compare.py $(RELEASE_GDS) $(BASE_GDS)
 
 # Picture of the merged GDS, for the README and the run records
 $(BUILD)/gds/aytos.png: $(BUILD)/gds/aytos.gds flow/gds_picture.py
