@@ -69,6 +69,43 @@ proc check_update_net {net} {
     }
 }
 
+# Every buffered copy of the ring_upd pad's output, with its load count.
+# Antenna diodes are not loads.
+proc update_copies {block} {
+    set pad [$block findInst u_pad_ring_upd]
+    if {$pad eq "NULL"} {
+        error "no ring_upd pad"
+    }
+    set queue [list [[$pad findITerm p2c] getNet]]
+    set copies [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq "sg13g2_antennanp"} continue
+            incr loads
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+        dict set copies $net $loads
+    }
+    return $copies
+}
+
+proc distance_to {net x y} {
+    set nearest 1e12
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] cx cy
+        set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+    }
+    return $nearest
+}
+
 # A spare gate is free while every input is on its group's tie net and
 # its output drives nothing
 proc spare_free {inst} {
@@ -157,8 +194,7 @@ foreach bit $changes {
     if {[[$old_gate getMaster] getName] ne "sg13g2_nor2b_1" || [input_net $old_gate B_N] ne $prev_net} {
         error "[$register getName]/D is not driven by a nor2b of the bit below"
     }
-    set update_net [input_net $old_gate A]
-    set update_path [check_update_net $update_net]
+    check_update_net [input_net $old_gate A]
 
     # Nearest group with a free nor2 and inverter
     lassign [centre $register] rx ry
@@ -178,6 +214,23 @@ foreach bit $changes {
     }
     lassign $best group distance nor inv gx gy
     lappend taken $nor $inv
+
+    # The copy of ring_upd nearest the group that can take one more load
+    # within the kit's fanout limit of 8
+    set update_net ""
+    dict for {net loads} [update_copies $block] {
+        if {$loads >= 8} continue
+        set reach [distance_to $net $gx $gy]
+        if {$update_net eq "" || $reach < $update_reach} {
+            set update_net   $net
+            set update_reach $reach
+            set update_loads $loads
+        }
+    }
+    if {$update_net eq ""} {
+        error "no copy of ring_upd can take another load"
+    }
+    set update_path [check_update_net $update_net]
 
     # New logic: D = inv(nor2(update, bit below)) loads 1
     set tie_nets {}
@@ -222,7 +275,8 @@ foreach bit $changes {
     lappend edits [format "bit %d: register %s at (%.1f, %.1f) um" $bit [$register getName] $rx $ry]
     lappend edits [format "  old logic %s %s, output cut with its net %s" \
         [[$old_gate getMaster] getName] [$old_gate getName] $old_name]
-    lappend edits [format "  update net %s" $update_path]
+    lappend edits [format "  update net %s, %d loads before, a pin %.1f um from the group" \
+        $update_path $update_loads $update_reach]
     lappend edits [format "  spare group %s at (%.1f, %.1f) um, %.1f um from the register" $group $gx $gy $distance]
     lappend edits [format "  %s %s: A %s, B %s, Y %s" [[$nor getMaster] getName] [$nor getName] \
         [$update_net getName] [$prev_net getName] [$nor_net getName]]
