@@ -468,7 +468,7 @@ that does not exist yet is marked (planned).
        (release 1.3).
      - ``+test=commands`` (status read after a ring reset and after each
        command kind), run 19 (the metal-only change, signoff ``equiv``,
-       ``rtl`` and ``gatesim``) (layout run, not yet made)
+       ``rtl`` and ``gatesim``)
 
 3 Checked and found sound
 =========================

@@ -2,77 +2,79 @@
 Aytos-CSE release notes
 =======================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
-Release 1.2 of Aytos-CSE is the chip built by run 17, with its layout
-stages from the first ECO stage to the merged GDS at commit 6e954f3 and its
-sign-off, hand-off views and project checks at commit 496ba56. It is **not
-signed off**. The whole sign-off run on that build gives ``SIGNOFF OPEN``
-with one check open under the ``tool:`` row of section 4, and ``signoff run
---release`` on the same build gives ``SIGNOFF FAIL``, since a release run
-allows no open row::
+Release 1.3 of Aytos-CSE is release 1.2's layout with one metal-only
+change: the layout revision field of the ring status word (bits 19:16) reads
+1, where release 1.2 parts read 0 (interface specification, section 7.3).
+It is built by run 19. It is **not signed off**, for the same single
+``tool:`` row as release 1.2 (section 4)::
 
-    SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing
-    SIGNOFF FAIL aytos (not signed off): 30 passed; failed: routing
+    SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing
+    SIGNOFF FAIL aytos (not signed off): 31 passed; failed: routing
 
-Every view of the hand-off package was made by ``make`` from committed files
-on that build, and none is committed.
+The base is release 1.2's layout, made again by make from the current
+commit: the base synthesis holds the field at 0 and gives release 1.2's
+netlist byte for byte, and every layout database from synthesis to
+``eco_fix`` equals release 1.2's by md5, in a build from an empty folder
+and in run 18's build (run 19 record, section 1). The change is the stage
+``eco_metal`` (``flow/eco_metal.tcl``). It takes a NOR gate and an inverter
+of the spare group ``spare_7_6``, 103.3 um from the status register, and
+moves the register's D input to them. It routes seven nets again, on
+Metal1 to Metal4, and removes one net. No cell is added, removed, moved or
+resized.
 
-The build is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
-clone of the repository, started at commit 6e954f3. Its build folder held
-run 16's databases from synthesis to detailed routing, whose inputs had not
-changed; make ran every stage from ``eco`` on. A second clone ran the same
-make from an empty build folder (restarted at 6e954f3 during placement) up
-to the merged GDS
-and made the same databases and the same GDS, record for record apart from
-the dates in its header records. Before
-the sign-off run the first clone was brought forward to commit 496ba56,
-which changes only files that no layout stage reads (the pending list and
-the spare table), and make went on from the stages it had made. The run 17
-record gives the details. The release run ran on the same build beside the
-sign-off run, with its own output folder. The manifest names commit 496ba56
-"with uncommitted changes", since ``--record`` had rewritten
-``runs/signoff.csv`` in the clone by then; the rewritten file is committed
-after the run.
+The layers that changed are Metal1 to Metal4 and Via1 to Via3, in the
+wires of those eight nets, and the metal fill that the GDS stage draws on
+those layers round them. Sign-off's ``frozen`` check compares the layout
+with release 1.2's ``eco_fix`` database and reports ``cells_added=0
+cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=8``, with no
+change to the base layers (the cells and their places, fillers and decaps
+included), placement, ports, pins, pin order, outline, clock tree or the
+layers from TopVia1 up, which carry the supply grid and the bond pads. The
+GDS stage draws the Activ and GatPoly fill from the cell outlines and base
+layers alone, so that fill is release 1.2's by construction; no comparison
+of the GDS by layer was made.
 
-Run 18 carried the second clone on at commit 407d331, with every layout
-stage's content stamp unchanged, through its own sign-off run, hand-off
-views and project checks. Its sign-off report equals run 17's in every
-check, item and figure, its release run gives the same verdict, and its
-hand-off files equal this release's apart from the dates in the GDS, the
-SPEF files and the read-back log. Its manifest names commit 407d331 with no
-uncommitted change. The run 18 record gives the comparison.
+Every view of the hand-off package was made by ``make`` from committed
+files on that build, and none is committed. The run record commits the
+package's manifest, which also lists every stage database by sha256
+(``runs/19_manifest.txt``).
 
-Release 1.1 was run 16 and release 1.0 was run 14 (section 5).
+Release 1.2 was run 17, with run 18 the same build from an empty folder,
+release 1.1 was run 16 and release 1.0 was run 14 (section 5).
 
 2 Contents
 ==========
 
 ``make handoff`` writes the package into the build's ``handoff`` folder.
 The files of the release are listed below with their sizes. The package's
-``manifest.txt`` also gives the stage, the commit and the sha256 of each.
+``manifest.txt`` also gives the stage (``eco_metal``), the commit and the
+sha256 of each, and the sha256 of every stage database; the run record
+commits it as ``runs/19_manifest.txt``. The abstract LEF, the SDC files and
+the scan tables are release 1.2's byte for byte.
 
 ================================  ==============
 File                              Bytes
 ================================  ==============
-``aytos.gds``                     197,939,610
+``aytos.gds``                     197,941,444
 ``aytos.lef``                     23,745
-``aytos.v``                       11,739,728
-``aytos_pg.v``                    16,639,090
+``aytos.v``                       11,739,838
+``aytos_pg.v``                    16,639,200
 ``aytos_slow_1p08V_125C.lib``     44,746
 ``aytos_typ_1p20V_25C.lib``       44,693
 ``aytos_fast_1p32V_m40C.lib``     44,692
-``aytos_slow_1p08V_125C.spef``    60,054,241
-``aytos_typ_1p20V_25C.spef``      60,054,238
-``aytos_fast_1p32V_m40C.spef``    60,054,241
+``aytos_slow_1p08V_125C.spef``    60,056,308
+``aytos_typ_1p20V_25C.spef``      60,056,305
+``aytos_fast_1p32V_m40C.spef``    60,056,308
 ``aytos_func.sdc``                18,659
 ``aytos_shift.sdc``               17,581
 ``aytos_mbist.sdc``               18,663
 ``aytos_scan_chains.txt``         300,995
 ``aytos_scan_vectors.txt``        107,035
 ``readback.log``                  7,875
-``manifest.txt``                  2,621
+``manifest.txt``                  4,438
 ================================  ==============
 
 The views and their read-back are described in the Aytos-CSE integration
@@ -82,10 +84,11 @@ datasheet.
 3 Figures
 =========
 
-The main figures of the release build are given below, each from run 17.
+The main figures of the release build are given below, each from run 19.
+They equal release 1.2's (run 17) to the digits given.
 
 ======================================  ====================================
-Figure                                  Run 17
+Figure                                  Run 19
 ======================================  ====================================
 Worst setup slack, ``func``, slow       +0.287 ns
 Worst setup slack, ``shift``, slow      +3.775 ns
@@ -96,7 +99,9 @@ Clock-pin slew, typical corner          111.92 ps
 Die                                     2,580 x 2,606 um, 6,723,480 um\ :sup:`2`
 Core                                    1,819.20 x 1,818.18 um
 Utilization                             54.6%
-Cells at synthesis                      30,974
+Cells at synthesis                      30,974 (base), 30,749 (``resynth``)
+Metal-only change (``frozen``)          0 cells added, removed, resized or
+                                        moved; 8 nets routed again
 Power, workload, typical corner         103.2 mW, of which pads 59.0 mW
 Idle over full load, standard cells     8.84% (3.885 of 43.973 mW)
 Static IR drop, VDD and VSS             0.250% and 0.170%
@@ -142,9 +147,24 @@ The items below were not checked or are known limitations.
   corner where sign-off reads +0.287 ns and +0.068 ns.
 * The root-gate check judges the RTL only. On the final layout the
   idle-power check is what would show a root gate kept open.
+* The inputs of the 25 ``sg13g2_IOPadOut30mA`` output pads are unchecked
+  for antennas. Sign-off's ``antenna`` check notes that it did not check
+  them, for want of ``ANTENNAGATEAREA`` in the pad LEF, and the strict
+  antenna check on the merged GDS does not see them either: a Metal2 plate
+  of 74,200 um\ :sup:`2` drawn onto ``c2p`` of a bare pad from the kit's
+  GDS gives no marker, where a 600 um wire on an SRAM input is caught. The
+  nets run from 61 to 1,776 um on Metal2 to Metal5 (the forwarded
+  ``tx_clk`` is the longest). A diode on them would be a base-layer change.
 
 5 Earlier releases
 ==================
+
+Release 1.2 was run 17 (layout stages from ``eco`` on at commit 6e954f3,
+sign-off at 496ba56), also not signed off, with the same ``tool:`` row as
+its only open item; run 18 made the same build from an empty folder.
+Release 1.3 keeps its layout apart from the metal-only change, and the
+figures of section 3 are the same to the digits given, except where the
+table says otherwise. The release 1.2 figures are in the run 17 record.
 
 Release 1.1 was run 16 (layout stages at commit f82a857, sign-off at
 73c4daa), also not signed off: its sign-off run gave ``SIGNOFF OPEN`` with

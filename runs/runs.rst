@@ -26,6 +26,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 16   gds, sign-off  73c4daa [k]  +0.253    0.00      +0.017      0         0    1,025,430
 17   gds, sign-off  496ba56 [l]  +0.267    0.00      +0.068      0         0    1,008,923
 18   gds, sign-off  407d331 [m]  +0.267    0.00      +0.068      0         0    1,008,923
+19   gds, sign-off  a34f7cc [n]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -94,3 +95,9 @@ commits ea5d4f0 and 6e954f3 up to the merged GDS, carried on at 407d331
 (every layout stage's content stamp unchanged) through its own sign-off
 run, hand-off views and project checks. Sign-off's report equals run 17's
 in every check, item and figure. See the run 18 record.
+
+Note n. Release 1.3: release 1.2's base, every layout database from
+synthesis to ``eco_fix`` equal to release 1.2's by md5 (in run 18's build
+folder, whose stages make found up to date, and in a second clone built
+from empty at 6f84f28), with the metal-only stage ``eco_metal`` on top, on
+the same cells. See the run 19 record.

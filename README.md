@@ -10,7 +10,7 @@ and channel setup load over a register ring. The chip is one flat level,
 `aytos`, in IHP SG13G2 at 117.5 MHz, with about 31,000 cells and eight SRAM
 macros inside a 76-pad ring.
 
-![Merged GDS of run 17, the closing build](runs/aytos_gds.png)
+![Merged GDS of run 19, release 1.3](runs/aytos_gds.png)
 
 The specification is `doc/plan.rst`, the port and register behaviour
 `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
@@ -22,51 +22,63 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-The chip is **not signed off**. The latest build is run 18: `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone whose build folder make
-filled from empty up to the merged GDS (layout stages at commit 6e954f3),
-and which then ran its own sign-off, hand-off views and project checks at
-commit 407d331 (run 18 record). Run 17, the closing build before it, made
-the same databases and GDS from run 16's databases up to detailed routing,
-and sign-off's report of run 18 equals run 17's in every check, item and
-figure (run 18 record). Both give
-`SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing`.
-The one open row is a `tool:` row:
+The chip is **not signed off**. The latest build is run 19, release 1.3:
+release 1.2's layout, made again by make from the current commit, with one
+metal-only change that sets the new layout revision field of the status
+word to 1 (`doc/release.rst`, run 19 record). `make signoff THREADS=7
+SIGNOFF_FLAGS=--record` ran in run 18's clone at commit a34f7cc. Its
+base stages were up to date: their content stamps equal the ones their
+databases were made under, since the base synthesis gives release 1.2's
+netlist byte for byte. A second clone made the whole base again from an
+empty build folder with one `make eco_fix THREADS=8` at commit 6f84f28:
+every database from synthesis to `eco_fix` equals release 1.2's by md5,
+and its GDS (`make base-gds`) equals release 1.2's record for record apart
+from the dates of 533 header records. The sign-off run gives
+`SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing`. The one open row is a `tool:` row:
 
 - `aytos:routing:top_layer`: sign-off counts the signal pads' TopMetal2
   bond pins against the Metal5 limit, and `make check-top-layer` stands in
   and passes (no signal or clock wire or via above Metal5). The row was
   tried again with signoff 1.6d on run 17's build, with the same 58 hits.
 
-Every other sign-off check passes: setup and hold in every mode and corner
-(worst setup +0.267 ns in `mbist`, worst hold +0.068 ns at the fast corner,
-egress outputs +0.137 ns), slew, capacitance and fanout, clock-pin slew,
-DRC on the merged GDS with the kit's decks, LVS, antennas and IR drop.
-Every project check of `make signoff` passes with its planted fault
-caught, `check-utilization` at 54.6% among them. The earlier slew miss and
-the utilization miss of run 16 are closed: the ECO sessions read sign-off's
-parasitics again after global routing (review row R43), so the hold stage
-no longer adds 978 hold buffers on the router's estimates, and the final
-hold stage judges slew and capacitance again before its hold steps.
+Every other sign-off check passes, `frozen` among them, and every figure
+is release 1.2's to the digits given: setup and hold in every mode and
+corner (worst setup +0.267 ns in `mbist`, worst hold +0.068 ns at the fast
+corner, egress outputs +0.137 ns), slew, capacitance and fanout, clock-pin
+slew 111.9 ps, DRC on the merged GDS with the kit's decks (0 markers), LVS
+(25 of 25), antennas and IR drop. Every project check of `make signoff`
+passes with its planted fault caught, `check-utilization` at 54.6% among
+them.
 
-`signoff run signoff/aytos.toml --release` on the build of run 17, and again
-on that of run 18, gives
-`SIGNOFF FAIL aytos (not signed off): 30 passed; failed: routing`, since a
-release run allows no open row, not even a `tool:` row. **Release 1.2** is
-run 17's build, declared as not signed off, with the hand-off package of
-`make handoff` listed in its manifest (`doc/release.rst`). Run 18's package
-has the same files, byte for byte apart from the dates in the GDS, the SPEF
-files and the read-back log. Releases 1.1 (run 16)
-and 1.0 (run 14) came before it.
+The change is the stage `eco_metal` (`flow/eco_metal.tcl`): a NOR gate and
+an inverter of the spare group `spare_7_6`, 103.3 um from the status
+register, now drive its bit 16, and the changed nets are routed again on
+Metal1 to Metal4. Sign-off's `frozen` check, against release 1.2's
+`eco_fix` database, passes with no cell added, removed, resized or moved,
+8 nets routed again and no change to the base layers, placement,
+ports, pins, outline, clock tree or the layers from TopVia1 up; `equiv` and
+`rtl` prove the layout equal to the RTL with the new field. On a trial in
+which one cell was also moved, `frozen` failed (run 19 record).
 
-**RTL freeze.** The RTL is frozen as of commit db9d58e, which added the root
-clock gates (run 07) because idle power was 22.47% of full load against 15%.
-A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit message.
+`signoff run signoff/aytos.toml --release` on the same build gives
+`SIGNOFF FAIL aytos (not signed off): 31 passed; failed: routing`, since a release run allows no open row, not even a `tool:`
+row. **Release 1.3** is run 19's build, declared as not signed off, with
+the hand-off package of `make handoff` listed in its manifest, which the
+run record commits (`runs/19_manifest.txt`). Releases 1.2 (run 17, and run
+18 the same build from an empty folder), 1.1 (run 16) and 1.0 (run 14)
+came before it.
 
-The table gives each target with its figure on the closing builds (runs 17
-and 18, which give the same figures; layout stages at commit 6e954f3,
-sign-off at 496ba56 and 407d331) unless the row names another run.
+**RTL freeze.** The RTL is frozen as of commit 6f84f28, which added the
+layout revision field of the status word (bits 19:16) so that the gateway
+software can tell a part changed in metal from a release 1.2 part. Release
+1.2's RTL was frozen at commit db9d58e, which added the root clock gates
+(run 07) because idle power was 22.47% of full load against 15%. A later
+RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message.
+
+The table gives each target with its figure on run 19 (release 1.3, commit
+a34f7cc), whose figures equal those of the closing builds of release 1.2
+(runs 17 and 18) to the digits given, unless the row names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -75,7 +87,7 @@ sign-off at 496ba56 and 407d331) unless the row names another run.
 | Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.068 ns at the fast corner, +0.106 ns typical, +0.166 ns slow; egress outputs +0.137 ns (`tx_data[14]`, fast corner); run 16: egress +0.017 ns; run 15: -0.054 ns | sign-off `slack` | met |
 | Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench workload run, sign-off `bench` | met |
 | Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench | met |
-| Cells | about 31,000 | 30,974 at synthesis; sign-off's `size` check counts 30,913 | sign-off `size` | met |
+| Cells | about 31,000 | 30,974 at the layout's base synthesis (30,749 for the RTL as it stands, `resynth`); sign-off's `size` check counts 30,688 logic cells in `resynth` (runs 17 and 18: 30,913 in the base netlist) | sign-off `size` | met |
 | Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% (cells 1,008,923 um2 and macros 798,416 um2 over 3,307,633 um2); hold buffers 1.39% of the core (run 16: 55.1%, 1.88%) | `make check-utilization` | met |
 | Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | sign-off `placement` and `goals` | met |
 | Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | `make check-final-clock-gating` | met |
@@ -92,7 +104,8 @@ sign-off at 496ba56 and 407d331) unless the row names another run.
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over in any mode or corner; run 16: one pin (`u_fresh` BIST address bit 0, 0.623 ns against 0.5952 ns); run 06: up to 1,382 slew pins | sign-off `electrical` | met |
 | Clock slew | 150 ps at the typical corner | 111.9 ps worst of 7,627 clock pins (run 16: 113.1 ps; run 06: 157.6 ps) | sign-off `clocks` | met |
 | DRC and LVS | clean on the merged GDS | no DRC marker (run 14: 180 where VSS pad straps met the core rings); LVS 25 of 25, 190,772 instances | sign-off `drc`, `lvs` | met |
-| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off | met |
+| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6, against the RTL with the layout revision field at 1 | sign-off | met |
+| Metal-only change | base layers, placement, pins, outline and clock tree of release 1.2 kept | `frozen` 11 of 11 against release 1.2's `eco_fix` database: 0 cells added, removed, resized or moved, 8 nets routed again, no change from TopVia1 up | sign-off `frozen` | met |
 | Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | sign-off `coverage` | met |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% (26 of 30) and 80% (16 of 20); the eight survivors are listed below | sign-off `mutants` | met |
 
@@ -115,8 +128,9 @@ and branches; each exclusion in `signoff/aytos.toml` has its reason), the
 flow through placement with scan stitching and spare groups, the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 9.9 minutes in a clean clone with an empty HOME at commit 9f18a80
-(10.6 minutes at ea8102c, 14.8 at 1537b95 beside a layout run).
+took 9.4 minutes in a clean clone with an empty HOME at commit a34f7cc,
+beside a layout run (9.9 minutes at 9f18a80, 10.6 at ea8102c, 14.8 at
+1537b95 beside a layout run).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
@@ -124,12 +138,17 @@ with antenna repair, the three ECO stages against sign-off's own parasitics
 (`flow/eco.tcl` for timing; `flow/eco_hold.tcl` for clock-pin slew, slew
 and capacitance, the test modes and the egress outputs, and once more as
 `eco_fix` for slew, capacitance and hold in every mode on the finished
-layout) and the merged GDS
-(`flow/gds.py`, `flow/fill.py`). It then runs the whole `signoff run` into
+layout), which give release 1.2's layout, the metal-only change of release
+1.3 on it (`flow/eco_metal.tcl`, `doc/integration.rst` section 6.1) and the
+merged GDS (`flow/gds.py`, `flow/fill.py`). The layout's base is synthesized
+with the layout revision field at release 1.2's value 0, which gives release
+1.2's netlist byte for byte; `resynth` synthesizes the RTL as it stands,
+which sign-off's `equiv` check compares the changed layout with. It then runs the whole `signoff run` into
 `build/signoff/aytos`, builds the hand-off views with `make handoff` (merged
 GDS, abstract LEF, Liberty per corner, netlist with and without supplies,
 sign-off's SPEF per corner, SDC per mode, each read back by the tool that
-uses it, listed with sha256 in `build/aytos/handoff/manifest.txt`), and runs
+uses it, listed with sha256 in `build/aytos/handoff/manifest.txt` together
+with every stage database), and runs
 the project's own checks, each with the planted fault that it must catch. It
 fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also
 renews `runs/signoff.csv`, as the release build did:
@@ -150,15 +169,18 @@ renews `runs/signoff.csv`, as the release build did:
 | `check-pad-supplies` | every supply pad joined to its core ring | `scripts/pad_supplies.py` |
 | `pad-current` | each supply pad's current at full load from a circuit solve of the grid, every pad carrying current and the sources balancing the sinks | `scripts/pad_current.tcl`, `.py` |
 | `check-antenna-strict` | the kit's antenna deck with a diode counted only from the layer that joins it, ratio at most 220 | `scripts/check_antenna_strict.py` |
-| `check-handoff-fault` | the hand-off read-back fails on a cut Liberty, a fast view with slow delays and an old netlist | `scripts/handoff.py` |
+| `check-handoff-fault` | the hand-off read-back fails on a cut Liberty, a fast view with slow delays and an old netlist, and the manifest on a missing stage database | `scripts/handoff.py` |
+| `eco-paths` | a report, not a check: worst setup and hold through each net of the metal-only change in every mode and corner, on sign-off's parasitics; fails only if it cannot run | `scripts/eco_paths.tcl` |
 
 `check-top-layer` stands in for sign-off's `routing.top_layer` item, which
 counts port pins: the ports of this chip are its bond pads, which the kit's
 pad cells have on TopMetal2 (the `tool:` row in `signoff/pending`).
 
 Other targets: one per stage (`synth`, `floorplan`, `scan`, `pdn`, `place`,
-`cts`, `grt`, `route`, `eco`, `eco_hold`, `eco_fix`, `gds`), each rerun when the content
-of its inputs changes; `handoff`; `doc-tables` (the generated tables of
+`cts`, `grt`, `route`, `eco`, `eco_hold`, `eco_fix`, `eco_metal`, `gds`), each rerun when the content
+of its inputs changes; `resynth`; `base-gds` (the GDS of the `eco_fix`
+base) and `base-gds-compare RELEASE_GDS=...` (that GDS against a released
+one, record by record with the header dates aside, `scripts/gds_compare.py`); `handoff`; `doc-tables` (the generated tables of
 `doc/integration.rst` and `doc/test.rst`); `doc-pad-current` (the pad current table); `pad-supplies`
 (writes `signoff/aytos.sources.toml`, the IR feed points at the supply pads);
 `gds-density`; `gds-picture`; `picture`; `idle-breakdown` and
@@ -171,9 +193,27 @@ Open items
 
 The one sign-off row left open stands in `signoff/pending` with its cause.
 
+- **One clean build of release 1.3.** Run 19's base was made from an empty
+  build folder by one `make eco_fix`, and its change, sign-off, hand-off
+  and project checks ran in run 18's build folder, whose base stages make
+  found up to date. One `make signoff` from a clean checkout through all of
+  it (about five hours at `THREADS=8`) has not been run yet.
+
 - **Signal routing top layer.** Sign-off counts the 58 signal ports, which
   are the pads' TopMetal2 bond pins, against Metal5; `make check-top-layer`
   stands in (the `tool:` row).
+- **Antennas on the output pads' inputs.** Sign-off's `antenna` check
+  notes that it did not check the inputs (`c2p`) of the 25
+  `sg13g2_IOPadOut30mA` pads, whose LEF gives no `ANTENNAGATEAREA`.
+  `make check-antenna-strict` on the merged GDS does not cover them either:
+  on a bare `sg13g2_IOPadOut30mA` from the kit's GDS with a Metal2 plate of
+  74,200 um2 drawn onto `c2p` it gives no marker, where a 600 um wire on an
+  SRAM input is caught (a probe, not kept in the repository). The 25 nets
+  are therefore unchecked for antennas. They are routed on Metal2 to Metal5
+  from 61 um to 1,776 um long (the forwarded `tx_clk` net
+  `clknet_leaf_12_rx_clk_core`; the next are 1,543 and 1,464 um), measured
+  on release 1.2's DEF. Diodes on them would change the base layers, so a
+  metal-only change cannot add them.
 - **Slew and clock slew rest on the ECO stage.** The clock-pin slew and
   electrical misses of the routed stage (nets that detour round the west
   macro column, which the placement and clock-tree estimates cross in a
