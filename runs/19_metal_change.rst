@@ -275,34 +275,34 @@ and 6 (``inv_2``) in use.
 The project checks of ``make signoff`` ran on the changed layout and its
 netlist, each with its planted fault:
 
-======================================  ==============================================
-Check                                   Result
-======================================  ==============================================
-``check-floorplan``                     pass; the turned key SRAM caught
-``check-final-clock-gating``            7,301 of 7,627 flops behind gates (95.7%)
-``check-utilization``                   54.6% (51 to 55%); the extra cells caught
-``check-spares``                        121 groups, worst 150.1 um; the missing
-                                        group caught
-``check-tm2``                           pass; lines 4 um apart caught
-``check-current``                       29.7% worst (Metal1, VSS); the raised
-                                        segment caught
-``check-scan-shift``                    4 chains of the changed netlist; the cut
-                                        chain caught
-``check-idle-power``                    8.84% (3.885 of 43.973 mW); both faults
-                                        caught
-``check-xreset``                        RTL and changed netlist; the register
-                                        without reset caught
-``check-root-gates``                    7 gated clocks stopped for 587 edges;
-                                        both faults caught
-``check-top-layer``                     pass; the TopMetal1 wire caught
-``check-pad-supplies``, ``pad-current`` pass; the pad without straps and the
-                                        pad without a source caught
-``check-antenna-strict``                no marker over 220; the long SRAM input
-                                        wire caught
-``check-handoff-fault``                 4 of 4 faults caught, the missing stage
-                                        database among them
-``check-scan-vectors``                  4 chains, 0 errors; the cut chain caught
-======================================  ==============================================
+========================================  ==============================================
+Check                                     Result
+========================================  ==============================================
+``check-floorplan``                       pass; the turned key SRAM caught
+``check-final-clock-gating``              7,301 of 7,627 flops behind gates (95.7%)
+``check-utilization``                     54.6% (51 to 55%); the extra cells caught
+``check-spares``                          121 groups, worst 150.1 um; the missing
+                                          group caught
+``check-tm2``                             pass; lines 4 um apart caught
+``check-current``                         29.7% worst (Metal1, VSS); the raised
+                                          segment caught
+``check-scan-shift``                      4 chains of the changed netlist; the cut
+                                          chain caught
+``check-idle-power``                      8.84% (3.885 of 43.973 mW); both faults
+                                          caught
+``check-xreset``                          RTL and changed netlist; the register
+                                          without reset caught
+``check-root-gates``                      7 gated clocks stopped for 587 edges;
+                                          both faults caught
+``check-top-layer``                       pass; the TopMetal1 wire caught
+``check-pad-supplies``, ``pad-current``   pass; the pad without straps and the
+                                          pad without a source caught
+``check-antenna-strict``                  no marker over 220; the long SRAM input
+                                          wire caught
+``check-handoff-fault``                   4 of 4 faults caught, the missing stage
+                                          database among them
+``check-scan-vectors``                    4 chains, 0 errors; the cut chain caught
+========================================  ==============================================
 
 6 The bench on release 1.2's RTL
 ================================
