@@ -20,7 +20,7 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all synth resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal views picture clean FORCE
+.PHONY: all release-base-sums synth resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal views picture clean FORCE
 
 all: place
 
@@ -43,6 +43,7 @@ $(BUILD)/synth/aytos.v: $(BUILD)/stamps/synth
 	OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" SBOX_COLUMNS=$(SBOX_COLUMNS) CLOCK_PERIOD_PS=8510 \
 	    LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) \
 	    yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || (tail -20 $(BUILD)/synth/yosys.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/resynth: FORCE
 	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS))
@@ -65,30 +66,51 @@ $(BUILD)/stamps/floorplan: FORCE | $(BUILD)/synth/aytos.v
 
 $(BUILD)/floorplan/aytos.odb: $(BUILD)/stamps/floorplan
 	openroad -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/scan: FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan/aytos.odb flow/common.tcl flow/scan.tcl
 
 $(BUILD)/scan/aytos.odb: $(BUILD)/floorplan/aytos.odb $(BUILD)/stamps/scan
 	openroad -exit flow/scan.tcl > $(BUILD)/scan.log 2>&1 || (tail -20 $(BUILD)/scan.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/pdn: FORCE
 	@$(STAMP) $@ $(BUILD)/scan/aytos.odb flow/common.tcl flow/pdn.tcl flow/pad_straps.py
 
 $(BUILD)/pdn/aytos.odb: $(BUILD)/scan/aytos.odb $(BUILD)/stamps/pdn
 	openroad -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/place: FORCE
 	@$(STAMP) $@ $(BUILD)/pdn/aytos.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/*.sdc
 
+# The placement database is not repeatable at eight threads: from the same
+# grid database, about half of the runs give release 1.2's database and the
+# rest one in which four key SRAM pin buffers and their nets have other
+# object ids, which the detailed router then routes differently (run 20
+# record). One thread gives one of the two as well, depending on the
+# process's environment. The stage is therefore run again, up to
+# PLACE_TRIES times, until its database is release 1.2's, and fails if none
+# is. Each try's log is kept.
+PLACE_TRIES ?= 8
+
 $(BUILD)/place/aytos.odb: $(BUILD)/pdn/aytos.odb $(BUILD)/stamps/place
-	openroad -exit flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
+	for try in $$(seq 1 $(PLACE_TRIES)); do \
+	    openroad -exit flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; rm -f $@; exit 1; }; \
+	    cp $(BUILD)/place.log $(BUILD)/place_try$$try.log; \
+	    flow/base_check.sh $@ | tee -a $(BUILD)/place_tries.txt; \
+	    status=$${PIPESTATUS[0]}; \
+	    test $$status = 0 && break; \
+	    test $$status = 1 && test $$try -lt $(PLACE_TRIES) || { rm -f $@; exit 1; }; \
+	done
 
 $(BUILD)/stamps/cts: FORCE
 	@$(STAMP) $@ $(BUILD)/place/aytos.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl flow/routing.tcl constraints/*.sdc
 
 $(BUILD)/cts/aytos.odb: $(BUILD)/place/aytos.odb $(BUILD)/stamps/cts
 	openroad -exit flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/grt: FORCE
 	@$(STAMP) $@ $(BUILD)/cts/aytos.odb flow/common.tcl flow/routing.tcl flow/grt.tcl constraints/*.sdc
@@ -96,6 +118,7 @@ $(BUILD)/stamps/grt: FORCE
 $(BUILD)/grt/aytos.odb: $(BUILD)/cts/aytos.odb $(BUILD)/stamps/grt
 	mkdir -p $(BUILD)/grt
 	openroad -exit flow/grt.tcl > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/route: FORCE
 	@$(STAMP) $@ $(BUILD)/grt/aytos.odb flow/common.tcl flow/route.tcl flow/hold_mode.tcl flow/routing.tcl constraints/*.sdc
@@ -103,6 +126,7 @@ $(BUILD)/stamps/route: FORCE
 $(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
 	mkdir -p $(BUILD)/route
 	openroad -exit flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Timing ECO on the routed chip, against sign-off's own parasitics
@@ -132,6 +156,7 @@ $(BUILD)/eco/aytos.odb: $(BUILD)/route/aytos.odb $(BUILD)/stamps/eco $(ECO_SPEF)
 	mkdir -p $(BUILD)/eco
 	ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics openroad -exit flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 	    || (tail -20 $(BUILD)/eco.log; false)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 # Hold in the test modes and on the egress outputs, which the functional
 # layout constraints leave out, repaired against sign-off's parasitics of
@@ -149,6 +174,7 @@ $(BUILD)/stamps/eco_hold: FORCE
 
 $(BUILD)/eco_hold/aytos.odb: $(BUILD)/eco/aytos.odb $(BUILD)/stamps/eco_hold $(HOLD_SPEF)
 	ECO_SPEF_DIR=$(HOLD_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_hold $< $(HOLD_STEPS)
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 # Hold in every mode once more, against sign-off's parasitics of the hold ECO
 # database. The clock step's buffers are timed there on estimates, and their
@@ -170,6 +196,8 @@ $(BUILD)/stamps/eco_fix: FORCE
 
 $(BUILD)/eco_fix/aytos.odb: $(BUILD)/eco_hold/aytos.odb $(BUILD)/stamps/eco_fix $(FIX_SPEF)
 	ECO_SPEF_DIR=$(FIX_SIGNOFF)/parasitics sh flow/eco_steps.sh $(BUILD)/eco_fix $< $(FIX_STEPS)
+	flow/base_check.sh $(BUILD)/eco_fix/aytos.def || { rm -f $@; exit 1; }
+	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Metal-only change on release 1.2's layout
@@ -223,6 +251,18 @@ eco-paths: $(BUILD)/eco_metal/aytos.odb
 	    done; \
 	done
 	cat $(ECO_PATHS_DIR)/*_*.txt
+
+# Release 1.2's base files by sha256, for flow/base_check.sh, taken from the
+# stage database list of release 1.3's hand-off manifest, which make handoff
+# wrote from a build whose base was release 1.2's (run 19 record)
+RELEASE_MANIFEST = runs/19_manifest.txt
+
+release-base-sums:
+	{ echo "# Release 1.2's base files (layout revision 0), sha256."; \
+	  echo "# Generated by 'make release-base-sums' from $(RELEASE_MANIFEST); do not edit."; \
+	  awk '/^stage database/ { on = 1; next } on && $$1 ~ /^build\/aytos\// && $$1 !~ /(resynth|eco_metal)\// { print $$3 "  " $$1 }' \
+	      $(RELEASE_MANIFEST); } > flow/release_base.sha256
+	test $$(grep -vc '^#' flow/release_base.sha256) = 12
 
 floorplan: $(BUILD)/floorplan/aytos.odb
 scan:      $(BUILD)/scan/aytos.odb

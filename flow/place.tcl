@@ -2,17 +2,6 @@
 # place.tcl : global placement, electrical repair and legalization
 # =============================================================================
 
-# This stage runs in one thread whatever THREADS says, and the count is set
-# before common.tcl sets any other. With eight threads its database is not
-# repeatable: from the same grid database, two of four runs gave release
-# 1.2's placement database and two gave one whose cells and wires were the
-# same but in which four key SRAM pin buffers and their nets had swapped
-# object ids, and the detailed router, which reads nets in id order, then
-# routed the chip differently. A count of one set after eight gave the
-# second database in three runs of three; one thread from the start gave
-# release 1.2's byte for byte in three runs of three, in the same two
-# minutes.
-set ::env(THREADS) 1
 source flow/common.tcl
 
 read_physical_views
