@@ -774,7 +774,10 @@ In release 1.2 the next state of bit 16 is ``~ring_upd & bit 15``, one
 The RTL holds the changed part, with the field as the parameter
 ``LAYOUT_REVISION`` of ``aytos``. The layout's base synthesis sets it to 0,
 which gives release 1.2's netlist byte for byte, so make rebuilds release
-1.2's layout through ``eco_fix`` unchanged. ``flow/eco_metal.tcl`` then finds
+1.2's layout through ``eco_fix`` unchanged. Each base stage checks its
+output against release 1.2's by sha256, and the placement stage, whose
+database the tool does not repeat exactly, is run again until it matches
+(runs 20 to 22 record). ``flow/eco_metal.tcl`` then finds
 the register, its present logic and the spare gates by query, cuts the spare
 inputs from their tie nets, moves the register's D input to the spare logic
 and routes only the changed nets again. No cell is added, removed, moved or

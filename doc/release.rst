@@ -155,6 +155,12 @@ The items below were not checked or are known limitations.
   GDS gives no marker, where a 600 um wire on an SRAM input is caught. The
   nets run from 61 to 1,776 um on Metal2 to Metal5 (the forwarded
   ``tx_clk`` is the longest). A diode on them would be a base-layer change.
+* The base is made again by make, but the tool's placement database is not
+  the same in every run: two later clean builds (runs 20 and 21) made one
+  in which four buffers and their nets had other object ids, and their
+  detailed routing would then have differed from release 1.2's. Make now
+  holds every base stage to release 1.2's files by sha256 and runs the
+  placement stage again until it matches (runs 20 to 22 record).
 
 5 Earlier releases
 ==================

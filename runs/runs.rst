@@ -27,6 +27,8 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 17   gds, sign-off  496ba56 [l]  +0.267    0.00      +0.068      0         0    1,008,923
 18   gds, sign-off  407d331 [m]  +0.267    0.00      +0.068      0         0    1,008,923
 19   gds, sign-off  a34f7cc [n]  +0.267    0.00      +0.068      0         0    1,008,923
+20   route          f8e7ae5 [o]  not judged  n/a     not judged  0         0    not kept
+21   place          efde127 [o]  n/a       n/a       n/a         n/a       n/a  not kept
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -101,3 +103,12 @@ synthesis to ``eco_fix`` equal to release 1.2's by md5 (in run 18's build
 folder, whose stages make found up to date, and in a second clone built
 from empty at 6f84f28), with the metal-only stage ``eco_metal`` on top, on
 the same cells. See the run 19 record.
+
+Note o. Clean builds from empty build folders (runs 20 to 22 record). Run
+20's placement database was not release 1.2's (four buffers and their nets
+with other object ids), and its detailed routing then differed from
+release 1.2's; it was stopped in its ``eco`` stage. Run 21, with the
+placement stage in one thread, made the same other database and was
+stopped in its clock-tree stage. Run 22, still going when this was
+written, holds every base stage to release 1.2's files by sha256 and runs
+the placement stage again until it matches.

@@ -125,12 +125,14 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, `signoff run signoff/aytos.toml --only
 lock,design,bench,coverage,mutants,faults` (coverage must reach 90% of lines
 and branches; each exclusion in `signoff/aytos.toml` has its reason), the
-flow through placement with scan stitching and spare groups, the project's
+flow through placement with scan stitching and spare groups (each stage
+held to release 1.2's base by sha256), the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 9.4 minutes in a clean clone with an empty HOME at commit a34f7cc,
-beside a layout run (9.9 minutes at 9f18a80, 10.6 at ea8102c, 14.8 at
-1537b95 beside a layout run).
+took 10.9 minutes in a clean clone with an empty HOME at commit e830fca,
+beside a layout run; there the placement stage's first try differed from
+release 1.2's database and its second matched (9.4 minutes at a34f7cc,
+9.9 at 9f18a80, 14.8 at 1537b95 beside a layout run).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
@@ -185,8 +187,15 @@ one, record by record with the header dates aside, `scripts/gds_compare.py`); `h
 (writes `signoff/aytos.sources.toml`, the IR feed points at the supply pads);
 `gds-density`; `gds-picture`; `picture`; `idle-breakdown` and
 `utilization-breakdown` (reports for the run records); `model` (the Murphi
-models, outside CI) and `model-fault`. `THREADS` sets the thread count (default 8);
-runs repeat exactly at a fixed count.
+models, outside CI) and `model-fault`; `release-base-sums` (writes
+`flow/release_base.sha256`, release 1.2's base files by sha256, from
+release 1.3's manifest). `THREADS` sets the thread count (default 8). Each
+base stage, from synthesis to `eco_fix`, checks its output against release
+1.2's by sha256 (`flow/base_check.sh`) and fails on a difference;
+`BASE_CHECK=0` turns the check off for a layout that is not release 1.2's
+base. Runs repeat exactly at a fixed count except the placement stage,
+which make runs again, up to `PLACE_TRIES` (8) times, until its database
+is release 1.2's (runs 20 to 22 record).
 
 Open items
 ----------
@@ -197,7 +206,30 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   build folder by one `make eco_fix`, and its change, sign-off, hand-off
   and project checks ran in run 18's build folder, whose base stages make
   found up to date. One `make signoff` from a clean checkout through all of
-  it (about five hours at `THREADS=8`) has not been run yet.
+  it (about five hours at `THREADS=8`) has not yet run to its end. The
+  first two tries (runs 20 and 21) made a placement database other than
+  release 1.2's, and their routing would not have been release 1.2's (runs
+  20 to 22 record): the tool's placement database is not the same from
+  run to run. Since commit e830fca every base stage holds its output to
+  release 1.2's by sha256 and the placement stage runs again until it
+  matches; in run 22, a clean build at that commit, every base stage that
+  it had made when this was written matched.
+- **Placement is not repeatable.** At eight threads the placement stage's
+  database changed from run to run in the repeats of the runs 20 to 22
+  record (four buffers and their nets with other object ids, and a
+  different detailed route after them); in one thread it followed the
+  process's environment. Make repeats the stage until its database is
+  release 1.2's, which serves this base only: a new base would be one of
+  the databases that the tool can give, and its record would have to keep
+  that database. The cause inside the tool was not found.
+- **Key SRAM pin buffers are not held.** The placement stage means to keep
+  the 860 buffers that it puts at key SRAM pins from later repair
+  (`set_dont_touch` in `flow/place.tcl`), but `insert_buffer` appends a
+  number to each name, so the command finds no cell (860 `STA-0349`
+  warnings in the stage log). All 860 are still `sg13g2_buf_4` at their
+  places in release 1.3's final DEF (run 19), so no repair took one out. A
+  fix changes the placement stage and so the base, and is left for a new
+  base.
 
 - **Signal routing top layer.** Sign-off counts the 58 signal ports, which
   are the pads' TopMetal2 bond pins, against Metal5; `make check-top-layer`
