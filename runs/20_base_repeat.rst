@@ -134,7 +134,39 @@ first try matched.
 Run 22 started from an empty build folder at commit e830fca at 05:43 UTC
 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
 
-Every base stage that it had made when this record was written, from
-synthesis to global routing, gave release 1.2's file by sha256, the
-placement stage at its first try (``place_tries.txt``). The run was still
-going.
+Every base stage gave release 1.2's file by sha256, as the stage's own
+check printed (``BASE MATCH``), the placement stage at its first try
+(``place_tries.txt``). The twelve files equal the stage database list of
+release 1.3's manifest (``runs/19_manifest.txt``) and the reference sums
+of the synthesis netlist (``b461e29e...``), the ``eco_fix`` database
+(``202d6a63...``) and its DEF (``0ca8faa9...``):
+
+=====================  =========  ==============
+Stage                  Finished   Check
+=====================  =========  ==============
+synthesis              05:43      BASE MATCH
+floorplan, scan, pdn   05:44      BASE MATCH
+place                  05:47      BASE MATCH, 1st try
+cts, grt               05:53      BASE MATCH
+route                  06:52      BASE MATCH
+eco                    07:20      BASE MATCH
+eco_hold               07:51      BASE MATCH
+eco_fix (odb and DEF)  08:24      BASE MATCH
+=====================  =========  ==============
+
+The base took 2 h 41 min. Beside it, two more repeats of the clock-tree
+stage and one of the global-routing stage from release 1.2's input
+databases at eight threads gave release 1.2's databases (md5 ``54435b2e``
+and ``4493eeac``). CI at e830fca (``.ci/run`` in a clean clone with an
+empty HOME, 653 s) took two tries of the placement stage: the first
+printed ``BASE DIFFERS`` with sha256 ``63a02c32...`` and the second
+``BASE MATCH``.
+
+The metal-only stage then ran (08:30 to 08:54, 1,436 s, two routing
+rounds as in run 19). Its database (sha256 ``2094e062...``), DEF
+(``63d20c45...``) and netlist (``ce9d2853...``) equal run 19's, as listed
+in release 1.3's manifest, and its list of changed nets and their lengths
+(``changes.txt``) equals run 19's apart from the rounds' times.
+The session ended before the run's sign-off, hand-off views and project
+checks, so no single ``make signoff`` has yet gone from an empty build
+folder through all of them, and release 1.3 rests on run 19.

@@ -29,6 +29,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 19   gds, sign-off  a34f7cc [n]  +0.267    0.00      +0.068      0         0    1,008,923
 20   route          f8e7ae5 [o]  not judged  n/a     not judged  0         0    not kept
 21   place          efde127 [o]  n/a       n/a       n/a         n/a       n/a  not kept
+22   eco_metal      e830fca [o]  not judged  n/a     not judged  0         0    as run 19
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -109,6 +110,8 @@ Note o. Clean builds from empty build folders (runs 20 to 22 record). Run
 with other object ids), and its detailed routing then differed from
 release 1.2's; it was stopped in its ``eco`` stage. Run 21, with the
 placement stage in one thread, made the same other database and was
-stopped in its clock-tree stage. Run 22, still going when this was
-written, holds every base stage to release 1.2's files by sha256 and runs
-the placement stage again until it matches.
+stopped in its clock-tree stage. Run 22 holds every base stage to release
+1.2's files by sha256 and runs the placement stage again until it matches;
+its base is release 1.2's at every stage and its metal-only stage gives
+run 19's database by sha256. It ended at the session's end, before its
+sign-off.

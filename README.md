@@ -212,8 +212,11 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   20 to 22 record): the tool's placement database is not the same from
   run to run. Since commit e830fca every base stage holds its output to
   release 1.2's by sha256 and the placement stage runs again until it
-  matches; in run 22, a clean build at that commit, every base stage that
-  it had made when this was written matched.
+  matches. In run 22, a clean build at that commit, every base stage
+  from synthesis to `eco_fix` gave release 1.2's file (placement at its
+  first try) in 2 h 41 min, and its metal-only stage gave release 1.3's
+  database, DEF and netlist by sha256. The session ended before its
+  sign-off, hand-off and project checks.
 - **Placement is not repeatable.** At eight threads the placement stage's
   database changed from run to run in the repeats of the runs 20 to 22
   record (four buffers and their nets with other object ids, and a
