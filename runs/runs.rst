@@ -27,9 +27,9 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 17   gds, sign-off  496ba56 [l]  +0.267    0.00      +0.068      0         0    1,008,923
 18   gds, sign-off  407d331 [m]  +0.267    0.00      +0.068      0         0    1,008,923
 19   gds, sign-off  a34f7cc [n]  +0.267    0.00      +0.068      0         0    1,008,923
-20   route          f8e7ae5 [o]  not judged  n/a     not judged  0         0    not kept
+20   route          f8e7ae5 [o]  n/a       n/a       not judged  0         0    not kept
 21   place          efde127 [o]  n/a       n/a       n/a         n/a       n/a  not kept
-22   eco_metal      e830fca [o]  not judged  n/a     not judged  0         0    as run 19
+22   eco_metal      e830fca [o]  n/a       n/a       not judged  0         0    as run 19
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
