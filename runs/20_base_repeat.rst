@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 Runs 20 to 22: release 1.2's base made again from empty build folders
-====================================================================
+=====================================================================
 
 Runs 20, 21 and 22 are clean builds, each a new clone of the repository
 with an empty build folder and the locked limits beside it, started with
