@@ -8,7 +8,10 @@ Aytos-CSE release notes
 Release 1.3 of Aytos-CSE is release 1.2's layout with one metal-only
 change: the layout revision field of the ring status word (bits 19:16) reads
 1, where release 1.2 parts read 0 (interface specification, section 7.3).
-It is built by run 19. It is **not signed off**, for the same single
+It is built by run 19, and built again from an empty build folder by one
+``make signoff`` in run 23 (commit 6562e27), whose layout, GDS (apart from
+dates), sign-off report and hand-off files equal run 19's. It is **not
+signed off**, for the same single
 ``tool:`` row as release 1.2 (section 4)::
 
     SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing
@@ -160,7 +163,9 @@ The items below were not checked or are known limitations.
   in which four buffers and their nets had other object ids, and their
   detailed routing would then have differed from release 1.2's. Make now
   holds every base stage to release 1.2's files by sha256 and runs the
-  placement stage again until it matches (runs 20 to 22 record).
+  placement stage again until it matches (runs 20 to 22 record). Run 23, a
+  clean ``make signoff`` through sign-off, hand-off and the project checks,
+  matched at every base stage, placement at its first try.
 
 5 Earlier releases
 ==================

@@ -169,4 +169,5 @@ in release 1.3's manifest, and its list of changed nets and their lengths
 (``changes.txt``) equals run 19's apart from the rounds' times.
 The session ended before the run's sign-off, hand-off views and project
 checks, so no single ``make signoff`` has yet gone from an empty build
-folder through all of them, and release 1.3 rests on run 19.
+folder through all of them, and release 1.3 rests on run 19. Run 23
+did so at commit 6562e27 (run 23 record).

@@ -30,6 +30,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 20   route          f8e7ae5 [o]  n/a       n/a       not judged  0         0    not kept
 21   place          efde127 [o]  n/a       n/a       n/a         n/a       n/a  not kept
 22   eco_metal      e830fca [o]  n/a       n/a       not judged  0         0    as run 19
+23   gds, sign-off  6562e27 [p]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -115,3 +116,9 @@ stopped in its clock-tree stage. Run 22 holds every base stage to release
 its base is release 1.2's at every stage and its metal-only stage gives
 run 19's database by sha256. It ended at the session's end, before its
 sign-off.
+
+Note p. The clean build of release 1.3: one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from an empty build folder at 6562e27, every base
+stage release 1.2's by sha256 (placement at its first try), the metal-only
+stage, sign-off, hand-off views and project checks; its databases, report
+and hand-off files equal run 19's apart from dates. See the run 23 record.

@@ -22,24 +22,23 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-The chip is **not signed off**. The latest build is run 19, release 1.3:
-release 1.2's layout, made again by make from the current commit, with one
+The chip is **not signed off**. The latest build is run 23, the clean
+build of release 1.3: release 1.2's layout, made again by make, with one
 metal-only change that sets the new layout revision field of the status
-word to 1 (`doc/release.rst`, run 19 record). `make signoff THREADS=7
-SIGNOFF_FLAGS=--record` ran in run 18's clone at commit a34f7cc. Its
-base stages were up to date: their content stamps equal the ones their
-databases were made under, since the base synthesis gives release 1.2's
-netlist byte for byte. A second clone made the whole base again from an
-empty build folder with one `make eco_fix THREADS=8` at commit 6f84f28:
-every database from synthesis to `eco_fix` equals release 1.2's by md5,
-and its GDS (`make base-gds`) equals release 1.2's record for record apart
-from the dates of 533 header records. The sign-off run gives
+word to 1 (`doc/release.rst`, run 23 record). One `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a new clone at commit 6562e27, from an empty
+build folder, ended with status 0 after 4 h 47 min. Every base stage from
+synthesis to `eco_fix` gave release 1.2's file by sha256 (placement at its
+first try); the metal-only stage, the merged GDS (record for record apart
+from dates), the sign-off report and the hand-off files equal run 19's,
+the first build of release 1.3, apart from dates and folder paths. The sign-off run gives
 `SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing`. The one open row is a `tool:` row:
 
 - `aytos:routing:top_layer`: sign-off counts the signal pads' TopMetal2
   bond pins against the Metal5 limit, and `make check-top-layer` stands in
   and passes (no signal or clock wire or via above Metal5). The row was
-  tried again with signoff 1.6d on run 17's build, with the same 58 hits.
+  tried again with signoff 1.6d on run 17's build and in run 23, with the
+  same 58 hits.
 
 Every other sign-off check passes, `frozen` among them, and every figure
 is release 1.2's to the digits given: setup and hold in every mode and
@@ -60,9 +59,10 @@ ports, pins, outline, clock tree or the layers from TopVia1 up; `equiv` and
 `rtl` prove the layout equal to the RTL with the new field. On a trial in
 which one cell was also moved, `frozen` failed (run 19 record).
 
-`signoff run signoff/aytos.toml --release` on the same build gives
+`signoff run signoff/aytos.toml --release` on run 19's build gives
 `SIGNOFF FAIL aytos (not signed off): 31 passed; failed: routing`, since a release run allows no open row, not even a `tool:`
-row. **Release 1.3** is run 19's build, declared as not signed off, with
+row (not run again on run 23). **Release 1.3** is run 19's build, made
+again from empty by run 23, declared as not signed off, with
 the hand-off package of `make handoff` listed in its manifest, which the
 run record commits (`runs/19_manifest.txt`). Releases 1.2 (run 17, and run
 18 the same build from an empty folder), 1.1 (run 16) and 1.0 (run 14)
@@ -76,8 +76,9 @@ software can tell a part changed in metal from a release 1.2 part. Release
 RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message.
 
-The table gives each target with its figure on run 19 (release 1.3, commit
-a34f7cc), whose figures equal those of the closing builds of release 1.2
+The table gives each target with its figure on run 23 (release 1.3, commit
+6562e27), whose figures equal those of run 19 (commit a34f7cc) and of the
+closing builds of release 1.2
 (runs 17 and 18) to the digits given, unless the row names another run.
 
 | Target | Specification | Measured | Source | State |
@@ -202,21 +203,6 @@ Open items
 
 The one sign-off row left open stands in `signoff/pending` with its cause.
 
-- **One clean build of release 1.3.** Run 19's base was made from an empty
-  build folder by one `make eco_fix`, and its change, sign-off, hand-off
-  and project checks ran in run 18's build folder, whose base stages make
-  found up to date. One `make signoff` from a clean checkout through all of
-  it (about five hours at `THREADS=8`) has not yet run to its end. The
-  first two tries (runs 20 and 21) made a placement database other than
-  release 1.2's, and their routing would not have been release 1.2's (runs
-  20 to 22 record): the tool's placement database is not the same from
-  run to run. Since commit e830fca every base stage holds its output to
-  release 1.2's by sha256 and the placement stage runs again until it
-  matches. In run 22, a clean build at that commit, every base stage
-  from synthesis to `eco_fix` gave release 1.2's file (placement at its
-  first try) in 2 h 41 min, and its metal-only stage gave release 1.3's
-  database, DEF and netlist by sha256. The session ended before its
-  sign-off, hand-off and project checks.
 - **Placement is not repeatable.** At eight threads the placement stage's
   database changed from run to run in the repeats of the runs 20 to 22
   record (four buffers and their nets with other object ids, and a
