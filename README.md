@@ -130,10 +130,11 @@ flow through placement with scan stitching and spare groups (each stage
 held to release 1.2's base by sha256), the project's
 floorplan, clock-gating and root-gate checks (each with a planted fault
 that it must catch) and `signoff run --early` on the placed database. It
-took 10.9 minutes in a clean clone with an empty HOME at commit e830fca,
-beside a layout run; there the placement stage's first try differed from
-release 1.2's database and its second matched (9.4 minutes at a34f7cc,
-9.9 at 9f18a80, 14.8 at 1537b95 beside a layout run).
+took 11.2 minutes in a clean clone with an empty HOME at commit c3f5844,
+where the placement stage's first try differed from release 1.2's
+database and its second matched (10.9 minutes at e830fca beside a layout
+run, with the same two tries; 9.4 at a34f7cc, 9.9 at 9f18a80, 14.8 at
+1537b95 beside a layout run).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan, scan, grid, placement, clock trees, global and detailed routing
