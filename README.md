@@ -221,6 +221,16 @@ The one sign-off row left open stands in `signoff/pending` with its cause.
   fix changes the placement stage and so the base, and is left for a new
   base.
 
+- **ECO sources not kept apart.** The project's rule for a change made
+  as an ECO keeps the frozen design's RTL and scripts as they are and
+  carries the RTL change as a patch in `eco/`, which make applies to a
+  copy, with a sign-off configuration of its own. Release 1.3 does not.
+  `rtl/` holds the new RTL, whose top parameter `LAYOUT_REVISION` the
+  base synthesis sets to 0 (`BASE_LAYOUT_REVISION` in the Makefile), so
+  make still rebuilds release 1.2's netlist byte for byte. The change is
+  judged in `signoff/aytos.toml` with its `[frozen]` table. No `eco/`
+  folder or second configuration exists.
+
 - **Signal routing top layer.** Sign-off counts the 58 signal ports, which
   are the pads' TopMetal2 bond pins, against Metal5; `make check-top-layer`
   stands in (the `tool:` row).
