@@ -20,40 +20,61 @@ export PLACE_DENSITY    = 0.62
 # A stage reruns when the content of its inputs changes, not their dates
 STAMP = flow/stamp.sh
 
-.PHONY: all release-base-sums synth resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal views picture clean FORCE
+.PHONY: all release-base-sums synth eco-src eco-src-unpatched-rtl resynth floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal views picture clean FORCE
 
 all: place
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-# The layout's base is release 1.2, whose status word reads 0 in its layout
-# revision field (bits 19:16). The base synthesis holds the field at that
-# value, which gives release 1.2's netlist byte for byte, and the metal-only
-# stage eco_metal sets the field to the RTL's value on spare gates. The
-# synthesis of the RTL as it stands (resynth) is what sign-off's equiv check
-# compares the changed layout with.
-BASE_LAYOUT_REVISION := 0
-
 $(BUILD)/stamps/synth: FORCE
-	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS) $(BASE_LAYOUT_REVISION))
+	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS))
 
 $(BUILD)/synth/aytos.v: $(BUILD)/stamps/synth
 	mkdir -p $(BUILD)/synth
 	OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" SBOX_COLUMNS=$(SBOX_COLUMNS) CLOCK_PERIOD_PS=8510 \
-	    LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) \
 	    yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || (tail -20 $(BUILD)/synth/yosys.log; false)
 	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
-$(BUILD)/stamps/resynth: FORCE
-	@$(STAMP) $@ $(RTL) flow/synth.tcl <(echo $(RTL) $(SBOX_COLUMNS))
+synth: $(BUILD)/synth/aytos.v
+
+# -----------------------------------------------------------------------------
+# Sources of the metal-only change (release 1.4)
+# -----------------------------------------------------------------------------
+# The frozen design is release 1.2's: rtl/ and tb/ stay as they are, and make
+# rebuilds its layout (held to release 1.2 by flow/base_check.sh). The change
+# is a patch in eco/ on the RTL and one on the bench, applied to a copy of
+# both under the build folder (scripts/eco_src.py). The change's sign-off
+# configuration (signoff/aytos_eco.toml) reads that copy for the bench,
+# coverage, mutants, gatesim and the rtl check, and the copy's synthesis
+# (resynth) for equiv. eco-src-unpatched-rtl writes the copy with the
+# bench patch alone, on which the bench must fail (a fault case of
+# signoff/aytos_eco.toml).
+ECO_SRC       = $(BUILD)/eco_src
+ECO_PATCHES   = eco/rtl.patch eco/bench.patch
+BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+ECO_RTL       = $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(BUILD)/stamps/eco_src: FORCE
+	@$(STAMP) $@ design.json $(RTL) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_src.py
+
+$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src
+	python3 scripts/eco_src.py --design design.json --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
+
+eco-src: $(ECO_SRC)/design.json
+
+eco-src-unpatched-rtl:
+	python3 scripts/eco_src.py --design design.json --out $(ECO_SRC) --patch eco/bench.patch
+	rm -f $(BUILD)/stamps/eco_src
+
+$(BUILD)/stamps/resynth: FORCE | $(ECO_SRC)/design.json
+	@$(STAMP) $@ $(ECO_RTL) flow/synth.tcl <(echo $(ECO_RTL) $(SBOX_COLUMNS))
 
 $(BUILD)/resynth/aytos.v: $(BUILD)/stamps/resynth
 	mkdir -p $(BUILD)/resynth
-	OUT_DIR=$(BUILD)/resynth RTL_FILES="$(RTL)" SBOX_COLUMNS=$(SBOX_COLUMNS) CLOCK_PERIOD_PS=8510 \
+	OUT_DIR=$(BUILD)/resynth RTL_FILES="$(ECO_RTL)" SBOX_COLUMNS=$(SBOX_COLUMNS) CLOCK_PERIOD_PS=8510 \
 	    yosys -c flow/synth.tcl > $(BUILD)/resynth/yosys.log 2>&1 || (tail -20 $(BUILD)/resynth/yosys.log; false)
 
-synth: $(BUILD)/synth/aytos.v
 resynth: $(BUILD)/resynth/aytos.v
 
 # -----------------------------------------------------------------------------
@@ -202,9 +223,12 @@ $(BUILD)/eco_fix/aytos.odb: $(BUILD)/eco_hold/aytos.odb $(BUILD)/stamps/eco_fix 
 # -----------------------------------------------------------------------------
 # Metal-only change on release 1.2's layout
 # -----------------------------------------------------------------------------
-# The layout revision field goes from the base's value to the layout's on
-# spare gates, with the base layers as they are (flow/eco_metal.tcl).
-LAYOUT_REVISION := 1
+# The layout revision field goes from the base's value (0, rtl/) to the
+# patched RTL's (1, eco/rtl.patch) on spare gates, with the base layers as
+# they are, and each signal port's terminal moves from the top layer of its
+# pad pin to the pin's Metal5 rectangle (flow/eco_metal.tcl).
+BASE_LAYOUT_REVISION := 0
+LAYOUT_REVISION      := 1
 
 $(BUILD)/stamps/eco_metal: FORCE
 	@$(STAMP) $@ $(BUILD)/eco_fix/aytos.def flow/common.tcl flow/routing.tcl flow/eco_metal.tcl \
@@ -212,13 +236,16 @@ $(BUILD)/stamps/eco_metal: FORCE
 
 # Each routing round starts from the base, and a round that finds an old
 # wire in a new pin's way leaves the flag "again" for the next. The assembly
-# then takes only the routed nets' wires from the last round
-# (flow/eco_metal.tcl).
+# then takes only the routed nets' wires from the last round, and moves the
+# port terminals (flow/eco_metal.tcl).
 ECO_METAL_RUN = ECO_METAL_IN=$(BUILD)/eco_fix/aytos.odb ECO_METAL_DIR=$(BUILD)/eco_metal \
                 BASE_LAYOUT_REVISION=$(BASE_LAYOUT_REVISION) LAYOUT_REVISION=$(LAYOUT_REVISION) \
                 openroad -exit flow/eco_metal.tcl
 
-$(BUILD)/eco_metal/aytos.odb: $(BUILD)/eco_fix/aytos.odb $(BUILD)/stamps/eco_metal
+$(BUILD)/eco_metal/aytos.odb: $(BUILD)/eco_fix/aytos.odb $(BUILD)/stamps/eco_metal | $(ECO_SRC)/design.json
+	grep -q "LAYOUT_REVISION = 4'd$(LAYOUT_REVISION);" $(ECO_SRC)/rtl/aytos_ring.sv \
+	    || { echo "the patched RTL does not set the layout revision to $(LAYOUT_REVISION)"; exit 1; }
+	! grep -q "LAYOUT_REVISION" rtl/aytos_ring.sv
 	rm -rf $(BUILD)/eco_metal
 	mkdir -p $(BUILD)/eco_metal
 	date +%s > $(BUILD)/eco_metal/started
@@ -333,35 +360,77 @@ check-clock-gating-fault: $(BUILD)/place/aytos.odb
 early: $(BUILD)/place/aytos.odb
 	signoff run signoff/aytos.toml --early $< --out build/signoff/early
 
-bench:
-	signoff run signoff/aytos.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/bench
+# Release 1.2's bench on rtl/, and the change's bench, coverage and mutants
+# on the patched copy, with each configuration's fault cases
+bench: $(ECO_SRC)/design.json
+	signoff run signoff/aytos.toml --only lock,design,bench,faults -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/aytos_eco.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) \
+	    --out build/signoff/bench_eco
 
 ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gating check-clock-gating-fault \
     check-root-gates check-root-gates-fault early
 
 # -----------------------------------------------------------------------------
-# Sign-off: the whole command on the final layout, then the project's checks
+# Sign-off: the whole command on both layouts, then the project's checks
 # -----------------------------------------------------------------------------
-SIGNOFF_OUT    = build/signoff/aytos
+# signoff/aytos.toml judges release 1.2's layout (eco_fix, with its own GDS)
+# against rtl/; signoff/aytos_eco.toml judges the metal-only change
+# (eco_metal) against the patched copy, once as it stands and once with
+# --release. The project's checks and the hand-off read the change's run.
+# The base is built first, alone; the three runs then go side by side with
+# the change's stage, SIGNOFF_JOBS threads each, and each writes its status.
+SIGNOFF_OUT         = build/signoff/aytos_eco
+SIGNOFF_BASE_OUT    = build/signoff/aytos
+SIGNOFF_RELEASE_OUT = build/signoff/aytos_eco_release
+SIGNOFF_JOBS       ?= 4
+SIGNOFF_STATUS      = $(BUILD)/signoff_status
 PROJECT_CHECKS = check-floorplan check-floorplan-fault check-final-clock-gating \
                  check-utilization check-utilization-fault check-spares check-spares-fault \
                  check-tm2 check-tm2-fault check-current check-current-fault \
                  check-scan-shift check-scan-shift-fault check-idle-power check-idle-power-fault \
                  check-xreset check-xreset-fault check-root-gates check-root-gates-fault \
-                 check-top-layer check-top-layer-fault \
                  check-pad-supplies check-pad-supplies-fault pad-current check-pad-current-fault \
                  check-antenna-strict check-antenna-strict-fault \
                  check-handoff-fault check-scan-vectors check-scan-vectors-fault eco-paths
 
-.PHONY: signoff check-final-clock-gating eco-paths
+.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-release check-final-clock-gating eco-paths
 
 check-final-clock-gating: $(BUILD)/$(FINAL_STAGE)/aytos.odb
 	CHECK_DB=$< openroad -exit scripts/check_clock_gating.tcl
 
+# One sign-off run: $(1) configuration, $(2) flags, $(3) folder, $(4) name
+define signoff_run
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/$(4)
+	echo "$(4) started $$(date -u +%H:%M:%S)" >> $(SIGNOFF_STATUS)/times.txt
+	signoff run $(1) $(2) -j $(SIGNOFF_JOBS) --out $(3) > $(SIGNOFF_STATUS)/$(4).log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/$(4)
+	echo "$(4) ended $$(date -u +%H:%M:%S) status $$(cat $(SIGNOFF_STATUS)/$(4))" >> $(SIGNOFF_STATUS)/times.txt
+	tail -1 $(SIGNOFF_STATUS)/$(4).log
+endef
+
+signoff-base: $(BUILD)/eco_fix/aytos.odb $(BUILD)/gds_base/aytos.gds $(BUILD)/synth/aytos.v
+	$(call signoff_run,signoff/aytos.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_BASE_OUT),base)
+
+signoff-eco: views $(BUILD)/resynth/aytos.v $(ECO_SRC)/design.json
+	$(call signoff_run,signoff/aytos_eco.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),eco)
+
+signoff-release: views $(BUILD)/resynth/aytos.v $(ECO_SRC)/design.json
+	$(call signoff_run,signoff/aytos_eco.toml,--release,$(SIGNOFF_RELEASE_OUT),release)
+
+signoff-runs: signoff-base signoff-eco signoff-release
+
 # Every check runs, and the target fails if any one of them does
-signoff: views $(BUILD)/resynth/aytos.v
+signoff:
+	$(MAKE) --no-print-directory eco_fix
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j 3 signoff-runs
 	status=0; \
-	signoff run signoff/aytos.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for run in base eco release; do \
+	    test "$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null)" = 0 || { echo "MISS signoff $$run"; status=1; }; \
+	done; \
+	python3 scripts/record_check.py runs/signoff.csv $(SIGNOFF_BASE_OUT)/report.json $(SIGNOFF_OUT)/report.json \
+	    || { echo "MISS record"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "MISS handoff"; status=1; }; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check IR_DIR=$(SIGNOFF_OUT)/ir || { echo "MISS $$check"; status=1; }; \

@@ -469,11 +469,40 @@ that does not exist yet is marked (planned).
      - ``+test=commands`` (status read after a ring reset and after each
        command kind), run 19 (the metal-only change, signoff ``equiv``,
        ``rtl`` and ``gatesim``)
+   * - R45
+     - The 58 signal port terminals lie on TopMetal2 against the
+       specification's signal routing on Metal1 to Metal5, and sign-off's
+       ``routing`` check counts ports toward its top layer. Each pad's pad
+       pin has the same 70 x 3 um rectangle on Metal2 to TopMetal2, and
+       ``place_io_terminals`` takes the pin's highest layer. The row was
+       listed as a fault of the sign-off command, which it is not.
+     - minor
+     - The metal-only stage ``eco_metal`` puts each signal port's terminal
+       on its pad pin's Metal5 rectangle at the same place, found from the
+       pad master's pin geometry; no drawn shape changes. Release 1.2's
+       layout keeps the miss as a listed row of ``signoff/aytos.toml``.
+     - run 24 (trial of the change on run 23's build: signoff
+       ``routing``, ``drc``, ``lvs`` and ``antenna``, GDS compared with
+       run 19's)
+   * - R46
+     - The metal-only change of release 1.3 kept its RTL in ``rtl/``, with
+       the base synthesis setting the layout revision parameter back to 0,
+       and was judged by the base's own sign-off configuration. The frozen
+       design's sources then were not release 1.2's, and the change had no
+       configuration and targets of its own.
+     - minor
+     - ``rtl/``, ``tb/`` and ``flow/synth.tcl`` are release 1.2's again. The
+       change is ``eco/rtl.patch`` and ``eco/bench.patch``, which make
+       applies to a copy under the build folder, and
+       ``signoff/aytos_eco.toml`` judges it with its own ``[frozen]`` table
+       and goals; ``signoff/aytos.toml`` judges release 1.2's layout.
+     - run 24; sign-off fault case ``unpatched_rtl`` (the patched bench
+       fails on the unpatched RTL)
 
 3 Checked and found sound
 =========================
 
-The reviewers also checked the following and found them sound: the pad count
+The review also checked the following and found them sound: the pad count
 on each side, the five core supply pairs, the throughput table, ``rx_ready``
 timed on ``tx_clk``, input setup with hold that delay cells can fix, the AES
 round at about 6.8 ns against 7.9 ns available, the SRAM read times for the

@@ -326,8 +326,9 @@ field to 1, and software that must know which part it drives reads the field
 with the marker from the second transfer after a ring reset on. The field
 reads the same in every status word. A later metal-only change on the same
 base sets it to the next value, 2 to 15, by moving the next-state logic of
-the bits that change to spare gates, and the RTL's ``LAYOUT_REVISION``
-parameter of ``aytos`` holds the value of the part it describes.
+the bits that change to spare gates. Release 1.2's RTL reads 0, and each
+metal-only change gives its value in a patch to that RTL (``eco/rtl.patch``
+for the value 1, the ``LAYOUT_REVISION`` constant of ``aytos_ring``).
 
 7.4 Command rules
 -----------------

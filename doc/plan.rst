@@ -762,29 +762,37 @@ again.
 8.8 Metal-only change
 ---------------------
 
-Release 1.3 is release 1.2's layout with one change in metal: the layout
+Release 1.4 is release 1.2's layout with one change in metal: the layout
 revision field of the status word reads 1 instead of 0, so that the gateway
-software can tell a changed part from a release 1.2 part. Status bits 19:16
-are bits of the ring shift register that load a constant at an update edge.
-In release 1.2 the next state of bit 16 is ``~ring_upd & bit 15``, one
+software can tell a changed part from a release 1.2 part, and each signal
+port's pin lies on Metal5, the top layer of the signal routing. Status bits
+19:16 are bits of the ring shift register that load a constant at an update
+edge. In release 1.2 the next state of bit 16 is ``~ring_upd & bit 15``, one
 ``sg13g2_nor2b_1``. The change takes a ``sg13g2_nor2_2`` and an
 ``sg13g2_inv_2`` of the spare group nearest the register and gives the bit
-``ring_upd | bit 15``. Bits 17 to 19 keep their logic.
+``ring_upd | bit 15``. Bits 17 to 19 keep their logic. Release 1.3 made the
+same field change with the RTL held in ``rtl/``; release 1.4 makes it in
+the form below.
 
-The RTL holds the changed part, with the field as the parameter
-``LAYOUT_REVISION`` of ``aytos``. The layout's base synthesis sets it to 0,
-which gives release 1.2's netlist byte for byte, so make rebuilds release
-1.2's layout through ``eco_fix`` unchanged. Each base stage checks its
-output against release 1.2's by sha256, and the placement stage, whose
-database the tool does not repeat exactly, is run again until it matches
-(runs 20 to 22 record). ``flow/eco_metal.tcl`` then finds
-the register, its present logic and the spare gates by query, cuts the spare
-inputs from their tie nets, moves the register's D input to the spare logic
-and routes only the changed nets again. No cell is added, removed, moved or
-resized, and the base layers, the pad ring, the grid on TopMetal1 and
-TopMetal2 and the seal ring stay as they are. Sign-off's ``frozen`` check
-compares the changed layout with the ``eco_fix`` database, and its ``equiv``
-and ``rtl`` checks compare it with the RTL at the new value.
+The frozen design is release 1.2's: ``rtl/``, ``tb/``, the constraints and
+the synthesis script are release 1.2's, and make rebuilds release 1.2's
+layout through ``eco_fix`` unchanged. Each base stage checks its output
+against release 1.2's by sha256, and the placement stage, whose database the
+tool does not repeat exactly, is run again until it matches (runs 20 to 22
+record). The change to the RTL and the bench is a patch in ``eco/``, which
+make applies to a copy under the build folder. ``flow/eco_metal.tcl`` then
+finds the register, its present logic and the spare gates by query, cuts
+the spare inputs from their tie nets, moves the register's D input to the
+spare logic and routes only the changed nets again, and moves each signal
+port's pin from the TopMetal2 rectangle of its pad pin to the pin's Metal5
+rectangle at the same place. No cell is added, removed, moved or resized,
+and the base layers, the pad ring, the grid on TopMetal1 and TopMetal2 and
+the seal ring stay as they are. The change has its own sign-off
+configuration, ``signoff/aytos_eco.toml``, with the same limits: its
+``frozen`` check compares the changed layout with the ``eco_fix`` database,
+its goals bound the cells changed and the nets routed again, and its
+``equiv`` and ``rtl`` checks compare it with the patched RTL.
+``signoff/aytos.toml`` judges release 1.2's layout against ``rtl/``.
 
 9 Sign-off
 ==========

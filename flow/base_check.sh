@@ -4,7 +4,7 @@
 # =============================================================================
 # Usage: flow/base_check.sh FILE
 #
-# The layout's base is release 1.2 (BASE_LAYOUT_REVISION 0), and each base
+# The layout's base is release 1.2 (rtl/ as released), and each base
 # stage must give the file that release 1.2's build gave. The sums are in
 # flow/release_base.sha256. Prints BASE MATCH or BASE DIFFERS and exits 0 or
 # 1; a file without a release sum, or a missing file, is an error (exit 2).

@@ -22,11 +22,15 @@ $(BUILD)/gds/aytos.gds: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/stamps/gds
 
 gds: $(BUILD)/gds/aytos.gds
 
-# GDS of the base layout (eco_fix), which must equal release 1.2's record for
-# record apart from the dates of its header records
+# GDS of the base layout (eco_fix), release 1.2's layout, which sign-off's
+# signoff/aytos.toml judges; it must equal release 1.2's record for record
+# apart from the dates of its header records
 BASE_GDS = $(BUILD)/gds_base/aytos.gds
 
-$(BASE_GDS): $(BUILD)/eco_fix/aytos.odb flow/gds.py flow/fill.py
+$(BUILD)/stamps/gds_base: FORCE
+	@$(STAMP) $@ $(BUILD)/eco_fix/aytos.def flow/gds.py flow/fill.py
+
+$(BASE_GDS): $(BUILD)/eco_fix/aytos.odb $(BUILD)/stamps/gds_base
 	mkdir -p $(BUILD)/gds_base/home
 	HOME=$(abspath $(BUILD)/gds_base/home) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
 	    klayout -n sg13g2 -zz -r flow/gds.py \

@@ -28,14 +28,8 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
     read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# Assertions serve simulation only. LAYOUT_REVISION, where it is set, holds
-# the layout revision field of the status word at the value of the layout's
-# base; otherwise it takes the RTL's value.
-set top_parameters [list -G SBOX_COLUMNS=$columns]
-if {[info exists ::env(LAYOUT_REVISION)]} {
-    lappend top_parameters -G LAYOUT_REVISION=$::env(LAYOUT_REVISION)
-}
-read_slang --top aytos {*}$top_parameters --ignore-assertions {*}$rtl_files
+# Assertions serve simulation only
+read_slang --top aytos -G SBOX_COLUMNS=$columns --ignore-assertions {*}$rtl_files
 hierarchy -check -top aytos
 
 # -----------------------------------------------------------------------------

@@ -3,10 +3,7 @@
 // =============================================================================
 
 module aytos #(
-    parameter int SBOX_COLUMNS = 16,
-    // Layout revision in status bits 19:16, set in metal: 0 on release 1.2
-    // parts, 1 from release 1.3 on (the base synthesis of the layout sets 0)
-    parameter logic [3:0] LAYOUT_REVISION = 4'd1
+    parameter int SBOX_COLUMNS = 16
 ) (
     // ingress port, west
     input  wire        rx_clk,
@@ -155,8 +152,7 @@ module aytos #(
     // Core
     // -------------------------------------------------------------------------
     aytos_core #(
-        .SBOX_COLUMNS    (SBOX_COLUMNS),
-        .LAYOUT_REVISION (LAYOUT_REVISION)
+        .SBOX_COLUMNS (SBOX_COLUMNS)
     ) u_core (
         .core_clk      (core_clk_core),
         .rx_clk        (rx_clk_core),

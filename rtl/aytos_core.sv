@@ -3,8 +3,7 @@
 // =============================================================================
 
 module aytos_core #(
-    parameter int SBOX_COLUMNS = 16,
-    parameter logic [3:0] LAYOUT_REVISION = 4'd1
+    parameter int SBOX_COLUMNS = 16
 ) (
     input  wire        core_clk,
     input  wire        rx_clk,
@@ -664,9 +663,7 @@ module aytos_core #(
         .tx_ready     (tx_ready)
     );
 
-    aytos_ring #(
-        .LAYOUT_REVISION (LAYOUT_REVISION)
-    ) u_ring (
+    aytos_ring u_ring (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n_r),
         .core_rst_n_r     (core_rst_n_r),

@@ -2,9 +2,7 @@
 // aytos_ring.sv : register ring and command crossing
 // =============================================================================
 
-module aytos_ring #(
-    parameter logic [3:0] LAYOUT_REVISION = 4'd1
-) (
+module aytos_ring (
     input  wire         ring_clk,
     input  wire         ring_rst_n,
     input  wire         core_rst_n_r,
@@ -222,7 +220,7 @@ module aytos_ring #(
                           bist_running_r,
                           key_load_aborted_r,
                           last_op_d,
-                          LAYOUT_REVISION,
+                          4'h0,
                           read_data_d};
 
     always @(posedge ring_clk or negedge ring_rst_n) begin

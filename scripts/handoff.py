@@ -24,6 +24,8 @@ CORNERS = {
     "fast_1p32V_m40C": ("fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
 }
 MODES = ["func", "shift", "mbist"]
+# Signal routing, ports included, ends on Metal5 (specification)
+SIGNAL_TOP_LAYER = "Metal5"
 SESSION_SECONDS = 1800
 
 
@@ -196,6 +198,9 @@ def openroad_lef_script(directory):
              "if {$master eq \"NULL\"} { puts \"Error: no macro aytos in the LEF\"; exit 1 }",
              "set signal {}",
              "set supply {}",
+             "set signal_layers {}",
+             f"set top_name {SIGNAL_TOP_LAYER}",
+             "set top_level [[[ord::get_db_tech] findLayer $top_name] getRoutingLevel]",
              "foreach mterm [$master getMTerms] {",
              "    set shapes 0",
              "    foreach mpin [$mterm getMPins] { incr shapes [llength [$mpin getGeometry]] }",
@@ -204,8 +209,18 @@ def openroad_lef_script(directory):
              "    } else {",
              "        if {$shapes == 0} { puts \"Error: signal pin [$mterm getName] has no shape\" }",
              "        lappend signal [$mterm getName]",
+             "        foreach mpin [$mterm getMPins] {",
+             "            foreach shape [$mpin getGeometry] {",
+             "                set layer [[$shape getTechLayer] getName]",
+             "                dict incr signal_layers $layer",
+             "                if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {",
+             "                    puts \"Error: signal pin [$mterm getName] on $layer, above the signal routing's $top_name\"",
+             "                }",
+             "            }",
+             "        }",
              "    }",
              "}",
+             "puts \"READ signal pin shapes by layer: $signal_layers\"",
              "puts \"READ macro aytos [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um\"",
              "puts \"READ signal pins [llength $signal]: [lsort $signal]\"",
              "puts \"READ supply pins and shapes: $supply\"",
@@ -640,6 +655,22 @@ def fault(arguments):
                                              arguments.stage, "--stage-db", arguments.db, missing,
                                              "--out", os.path.join(work, "manifest.txt")],
                   r"MISS missing or empty stage database"))
+
+    # A signal pin of the abstract above the signal routing's top layer
+    work = os.path.join(arguments.work, "pin_above_top")
+    fault_copy(arguments.dir, work)
+    path = os.path.join(work, "aytos.lef")
+    with open(path) as lef:
+        text = lef.read()
+    raised, count = re.subn(r"(PIN core_clk\n(?:(?!END core_clk).*\n)*?\s*LAYER )Metal5( ;)", r"\1TopMetal2\2", text,
+                            count=1)
+    if count != 1:
+        print("pin above the top layer: core_clk has no Metal5 shape in the abstract to raise")
+        return 1
+    with open(path, "w") as lef:
+        lef.write(raised)
+    cases.append(("signal pin above Metal5", ["readback", "--dir", work, "--log", os.path.join(work, "readback.log"),
+                                              "--only", "lef"], r"MISS lef: Error: signal pin core_clk on TopMetal2"))
 
     for title, command, expected in cases:
         result = subprocess.run([sys.executable, os.path.abspath(__file__)] + command, capture_output=True, text=True)

@@ -1,29 +1,11 @@
 # =============================================================================
-# layers.mk : signal routing layers and supply pad feeds
+# layers.mk : supply pad feeds
 # =============================================================================
 
 FINAL_DB   ?= $(BUILD)/$(FINAL_STAGE)/aytos.odb
 LAYERS_OUT ?= $(BUILD)/checks
-TOP_LAYER   = Metal5
 
-.PHONY: check-top-layer check-top-layer-fault check-pad-supplies check-pad-supplies-fault pad-supplies
-
-# -----------------------------------------------------------------------------
-# Signal routing top layer
-# -----------------------------------------------------------------------------
-check-top-layer: $(FINAL_DB)
-	openroad -python -exit scripts/check_top_layer.py $< --top $(TOP_LAYER)
-
-# The check must fail on a copy with one TopMetal1 wire on a signal net
-check-top-layer-fault: $(FINAL_DB)
-	mkdir -p $(LAYERS_OUT)
-	openroad -python -exit tests/cases/top_layer_wire.py $< $(LAYERS_OUT)/top_layer_wire.odb \
-	    > $(LAYERS_OUT)/top_layer_wire.log 2>&1
-	if openroad -python -exit scripts/check_top_layer.py $(LAYERS_OUT)/top_layer_wire.odb --top $(TOP_LAYER) \
-	    > $(LAYERS_OUT)/top_layer_fault.log 2>&1; then echo "top layer check passed a TopMetal1 wire"; false; fi
-	grep -q "^TOP LAYER CHECK FAIL: 1 shapes above $(TOP_LAYER)" $(LAYERS_OUT)/top_layer_fault.log
-	grep -q "wire on TopMetal1" $(LAYERS_OUT)/top_layer_fault.log
-	@echo "top layer check caught the TopMetal1 wire"
+.PHONY: check-pad-supplies check-pad-supplies-fault pad-supplies
 
 # -----------------------------------------------------------------------------
 # Supply pads on the core ring, and their feed points for the IR check

@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
         set name      [dict get $supply_net $master]
         set direction supply
         set domain    [expr {[string match IO* $name] ? "IO" : "core"}]
+        set terminal  none
         if {[$inst findITerm [string tolower $name]] eq "NULL" || [[$inst findITerm [string tolower $name]] getNet] eq "NULL" ||
             [[[$inst findITerm [string tolower $name]] getNet] getName] ne $name} {
             error "supply pad [plain_name $inst] is not on net $name"
@@ -65,8 +66,15 @@ foreach inst [$block getInsts] {
         set name      [$bterm getName]
         set direction [string tolower [$bterm getIoType]]
         set domain    IO
+        # The layer of the port's terminal on the pad pin
+        set layers [lsort -unique [concat {*}[lmap bpin [$bterm getBPins] {
+            lmap box [$bpin getBoxes] {[[$box getTechLayer] getName]}}]]]
+        if {[llength $layers] != 1} {
+            error "port $name has terminals on [llength $layers] layers"
+        }
+        set terminal [lindex $layers 0]
     }
-    lappend pads [list $side $key $bond_x $bond_y $master $direction $name $domain [plain_name $inst]]
+    lappend pads [list $side $key $bond_x $bond_y $master $direction $name $domain [plain_name $inst] $terminal]
 }
 if {[llength $pads] != 76} {
     error "[llength $pads] pads found, 76 expected"
@@ -80,8 +88,9 @@ foreach side {west north east south} {
     set order 1
     set previous {}
     foreach pad $members {
-        lassign $pad side key bond_x bond_y master direction name domain instance
-        lappend rows [list $side $order [format %.1f $bond_x] [format %.1f $bond_y] "``$master``" $direction "``$name``" $domain]
+        lassign $pad side key bond_x bond_y master direction name domain instance terminal
+        lappend rows [list $side $order [format %.1f $bond_x] [format %.1f $bond_y] "``$master``" $direction "``$name``" \
+            $domain $terminal]
         if {$previous ne ""} {
             dict lappend pitches $side [expr {$key - $previous}]
         }
@@ -117,7 +126,7 @@ proc write_table {path headings rows} {
 }
 
 write_table $::env(TABLE_DIR)/pads.rst \
-    {Side Order {X (um)} {Y (um)} {Pad cell} Direction {Signal or supply} Domain} $rows
+    {Side Order {X (um)} {Y (um)} {Pad cell} Direction {Signal or supply} Domain {Port pin}} $rows
 
 set outline {}
 lappend outline [list Die "[format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]]" \
