@@ -368,7 +368,7 @@ bench: $(ECO_SRC)/design.json
 	    --out build/signoff/bench_eco
 
 ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gating check-clock-gating-fault \
-    check-root-gates check-root-gates-fault early
+    check-root-gates check-root-gates-fault check-gds-shapes-fault early
 
 # -----------------------------------------------------------------------------
 # Sign-off: the whole command on both layouts, then the project's checks
@@ -391,7 +391,7 @@ PROJECT_CHECKS = check-floorplan check-floorplan-fault check-final-clock-gating 
                  check-xreset check-xreset-fault check-root-gates check-root-gates-fault \
                  check-pad-supplies check-pad-supplies-fault pad-current check-pad-current-fault \
                  check-antenna-strict check-antenna-strict-fault \
-                 check-handoff-fault check-scan-vectors check-scan-vectors-fault eco-paths
+                 check-handoff-fault check-scan-vectors check-scan-vectors-fault check-gds-shapes-fault eco-paths
 
 .PHONY: signoff signoff-runs signoff-base signoff-eco signoff-release check-final-clock-gating eco-paths
 

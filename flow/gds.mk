@@ -7,7 +7,7 @@
 
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: gds gds-picture gds-density base-gds base-gds-compare
+.PHONY: gds gds-picture gds-density base-gds base-gds-compare eco-gds-compare check-gds-shapes-fault
 
 $(BUILD)/stamps/gds: FORCE
 	@$(STAMP) $@ $(BUILD)/$(FINAL_STAGE)/aytos.def flow/gds.py flow/fill.py
@@ -44,6 +44,25 @@ base-gds: $(BASE_GDS)
 base-gds-compare: $(BASE_GDS)
 	test -n "$(RELEASE_GDS)"
 	python3 scripts/gds_compare.py $(RELEASE_GDS) $(BASE_GDS)
+
+# The change's GDS against an earlier GDS of the same change made with its
+# port pins on TopMetal2 (RELEASE_GDS, release 1.3's), shape by shape: only
+# the port pin shapes and labels may differ, each moved unchanged from
+# TopMetal2 (134/0, 134/2, 134/25) to Metal5 (67/0, 67/2, 67/25), with the
+# drawn masks of both layers unchanged round them
+ECO_GDS_LAYERS = --allow 134/2 134/25 67/2 67/25 --moved 134/0:67/0 134/2:67/2 134/25:67/25 \
+                 --same-merged 134/0 67/0
+
+eco-gds-compare: $(BUILD)/gds/aytos.gds
+	test -n "$(RELEASE_GDS)"
+	python3 scripts/gds_compare.py $(RELEASE_GDS) $< || true
+	$(KLAYOUT_PYTHON) scripts/gds_shapes_compare.py $(RELEASE_GDS) $< $(ECO_GDS_LAYERS)
+
+# The shape comparison must fail on a label that names another port and on a
+# moved Metal1 shape (tests/cases/gds_shapes_fault.py)
+check-gds-shapes-fault:
+	mkdir -p $(BUILD)/fault
+	$(KLAYOUT_PYTHON) tests/cases/gds_shapes_fault.py $(BUILD)/fault/gds_shapes
 
 # Picture of the merged GDS, for the README and the run records
 $(BUILD)/gds/aytos.png: $(BUILD)/gds/aytos.gds flow/gds_picture.py
