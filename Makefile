@@ -63,6 +63,9 @@ $(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src
 
 eco-src: $(ECO_SRC)/design.json
 
+$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)): $(ECO_SRC)/design.json
+	test -f $@
+
 eco-src-unpatched-rtl:
 	python3 scripts/eco_src.py --design design.json --out $(ECO_SRC) --patch eco/bench.patch
 	rm -f $(BUILD)/stamps/eco_src
@@ -377,8 +380,11 @@ ci: model-test bench place check-floorplan check-floorplan-fault check-clock-gat
 # against rtl/; signoff/aytos_eco.toml judges the metal-only change
 # (eco_metal) against the patched copy, once as it stands and once with
 # --release. The project's checks and the hand-off read the change's run.
-# The base is built first, alone; the three runs then go side by side with
-# the change's stage, SIGNOFF_JOBS threads each, and each writes its status.
+# The base is built first, alone. Release 1.2's run then goes side by side
+# with the change's stage and GDS, the change's run beside it, and the
+# release run after release 1.2's, so that no more than two runs (and one
+# layout stage) share the machine's memory: three runs at once ran out of
+# it (run 24). Each run takes SIGNOFF_JOBS threads and writes its status.
 SIGNOFF_OUT         = build/signoff/aytos_eco
 SIGNOFF_BASE_OUT    = build/signoff/aytos
 SIGNOFF_RELEASE_OUT = build/signoff/aytos_eco_release
@@ -415,7 +421,7 @@ signoff-base: $(BUILD)/eco_fix/aytos.odb $(BUILD)/gds_base/aytos.gds $(BUILD)/sy
 signoff-eco: views $(BUILD)/resynth/aytos.v $(ECO_SRC)/design.json
 	$(call signoff_run,signoff/aytos_eco.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),eco)
 
-signoff-release: views $(BUILD)/resynth/aytos.v $(ECO_SRC)/design.json
+signoff-release: views $(BUILD)/resynth/aytos.v $(ECO_SRC)/design.json | signoff-base
 	$(call signoff_run,signoff/aytos_eco.toml,--release,$(SIGNOFF_RELEASE_OUT),release)
 
 signoff-runs: signoff-base signoff-eco signoff-release

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
         set domain    IO
         # The layer of the port's terminal on the pad pin
         set layers [lsort -unique [concat {*}[lmap bpin [$bterm getBPins] {
-            lmap box [$bpin getBoxes] {[[$box getTechLayer] getName]}}]]]
+            lmap box [$bpin getBoxes] {[$box getTechLayer] getName}}]]]
         if {[llength $layers] != 1} {
             error "port $name has terminals on [llength $layers] layers"
         }

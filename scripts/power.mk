@@ -11,7 +11,10 @@ POWER_LIMIT   ?= 15
 POWER_COVER   ?= 90
 POWER_SCOPE   := TOP/aytos_tb/dut
 
-BENCH_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# The final layout is the metal-only change, so its workload runs on the
+# change's patched copy of the RTL and bench (make eco-src)
+POWER_RTL     ?= $(ECO_RTL)
+POWER_BENCH   ?= $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 SRAM_MODELS   := $(addprefix $(POWER_KIT)/sg13g2_sram/verilog/, \
                      RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
                      RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -38,9 +41,9 @@ $(POWER_BUILD)/models/pads.v: $(POWER_BUILD)/models/cells.v
 # -----------------------------------------------------------------------------
 # Workload windows from the RTL
 # -----------------------------------------------------------------------------
-$(POWER_BUILD)/rtl/obj/bench: $(RTL) $(BENCH_FILES) $(CELL_MODELS)
+$(POWER_BUILD)/rtl/obj/bench: $(POWER_RTL) $(POWER_BENCH) $(CELL_MODELS)
 	mkdir -p $(POWER_BUILD)/rtl
-	$(VERILATOR_BENCH) --binary --Mdir $(POWER_BUILD)/rtl/obj -o bench $(CELL_MODELS) $(RTL) $(BENCH_FILES) \
+	$(VERILATOR_BENCH) --binary --Mdir $(POWER_BUILD)/rtl/obj -o bench $(CELL_MODELS) $(POWER_RTL) $(POWER_BENCH) \
 	    > $(POWER_BUILD)/rtl/build.log 2>&1 || (tail -20 $(POWER_BUILD)/rtl/build.log; false)
 	touch $@
 
@@ -53,10 +56,10 @@ $(POWER_BUILD)/rtl/workload.log: $(POWER_BUILD)/rtl/obj/bench
 # -----------------------------------------------------------------------------
 # The harness replaces the generated main and dumps the design in the
 # windows it is given, one VCD file each.
-$(POWER_BUILD)/gates/obj/sim: $(POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS) tests/power/aytos_power_main.cpp
+$(POWER_BUILD)/gates/obj/sim: $(POWER_NETLIST) $(POWER_BENCH) $(CELL_MODELS) tests/power/aytos_power_main.cpp
 	mkdir -p $(POWER_BUILD)/gates
 	$(VERILATOR_BENCH) --cc --exe --build --trace --trace-underscore \
-	    --Mdir $(POWER_BUILD)/gates/obj -o sim $(CELL_MODELS) $(POWER_NETLIST) $(BENCH_FILES) \
+	    --Mdir $(POWER_BUILD)/gates/obj -o sim $(CELL_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
 	    tests/power/aytos_power_main.cpp > $(POWER_BUILD)/gates/build.log 2>&1 \
 	    || (tail -20 $(POWER_BUILD)/gates/build.log; false)
 	touch $@

@@ -30,7 +30,12 @@ gds   = "$build/gds/aytos.gds"
 start  = "$build/eco_fix/aytos.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.4 changes release 1.2's layout on Metal1 to Metal5 only, on spare gates, and moves each signal port's terminal from the top layer of its pad pin to the pin's Metal5 rectangle at the same place"
+# The 58 signal ports, whose terminals move from TopMetal2 to Metal5 at the
+# same place: pins prints each by its port name (runs/24_eco_trial.rst)
+except = ["core_clk", "core_rst_n", "port_rst_n", "ring_clk", "ring_rst_n", "ring_sdi", "ring_sdo", "ring_upd",
+          "rx_clk", "rx_data*", "rx_last", "rx_ready", "rx_valid", "scan_en", "scan_in*", "scan_out*", "test_mode",
+          "tx_clk", "tx_data*", "tx_last", "tx_ready", "tx_valid"]
+reason = "release 1.4 changes release 1.2's layout on Metal1 to Metal5 only, on spare gates; the excepted signal ports' terminals move from the top layer of their pad pins (TopMetal2) to the pins' Metal5 rectangles at the same places, and nothing else of theirs changes"
 
 # ------------------------------------------------------------------------------
 # The change's own targets
