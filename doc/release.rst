@@ -2,6 +2,11 @@
 Aytos-CSE release notes
 =======================
 
+Release 1.4, release 1.2's layout with the layout revision field at 1 and
+the signal port pins on Metal5, made in the project's ECO form, is in
+preparation: it has been tried on run 23's build (run 24 record) and is not
+declared until a clean build of it is signed off.
+
 1 Release 1.3
 =============
 
@@ -125,10 +130,12 @@ Sign-off's open row on the release build is the following.
 =============================  ==============================================================
 Row                            Figure and cause
 =============================  ==============================================================
-``aytos:routing:top_layer``    ``tool:`` row. Sign-off counts the 58 signal pads' TopMetal2
-                               bond pins against Metal5; no signal or clock wire or via lies
-                               above Metal5, and ``make check-top-layer`` stands in and
-                               passes.
+``aytos:routing:top_layer``    Sign-off counts the 58 signal pads' TopMetal2 bond pins against
+                               Metal5; no signal or clock wire or via lies above Metal5, and
+                               ``make check-top-layer`` stood in and passed. The row was
+                               listed as a ``tool:`` row, which it is not: sign-off counts
+                               ports by its documented rule, and release 1.4 puts the pins
+                               on Metal5.
 =============================  ==============================================================
 
 Every project check of the release build passes, each catching its

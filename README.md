@@ -22,64 +22,44 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-The chip is **not signed off**. The latest build is run 23, the clean
-build of release 1.3: release 1.2's layout, made again by make, with one
-metal-only change that sets the new layout revision field of the status
-word to 1 (`doc/release.rst`, run 23 record). One `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a new clone at commit 6562e27, from an empty
-build folder, ended with status 0 after 4 h 47 min. Every base stage from
-synthesis to `eco_fix` gave release 1.2's file by sha256 (placement at its
-first try); the metal-only stage, the merged GDS (record for record apart
-from dates), the sign-off report and the hand-off files equal run 19's,
-the first build of release 1.3, apart from dates and folder paths. The sign-off run gives
-`SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing`. The one open row is a `tool:` row:
+The chip is **not signed off**. Release 1.4 is in preparation: release
+1.2's layout with one metal-only change, which sets the layout revision
+field of the status word to 1 (as release 1.3 did) and puts each of the
+58 signal port pins on its pad pin's Metal5 rectangle instead of
+TopMetal2, kept in the project's ECO form (`eco/`, `signoff/aytos_eco.toml`;
+`doc/integration.rst` section 6.1). It has been tried on run 23's build
+(run 24, commits ca0ee30 to c7f7e3c) but not yet built clean from an empty
+build folder, which is what declares it.
 
-- `aytos:routing:top_layer`: sign-off counts the signal pads' TopMetal2
-  bond pins against the Metal5 limit, and `make check-top-layer` stands in
-  and passes (no signal or clock wire or via above Metal5). The row was
-  tried again with signoff 1.6d on run 17's build and in run 23, with the
-  same 58 hits.
+Run 24 gave, for the change (`signoff/aytos_eco.toml`): RUN24_ECO_VERDICT
+Its first run failed only `frozen`, on the 58 moved pins, before the
+configuration excepted them by port name. `routing` (with `top_layer`),
+`drc`, `lvs` and `antenna` pass on the changed layout and its GDS, and the
+GDS differs from release 1.3's only in the ports' own pin shapes and
+labels, moved unchanged to Metal5, with the merged drawing the same
+(`make eco-gds-compare`). For release 1.2's layout (`signoff/aytos.toml`):
+`SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing`, the one
+listed row, its 58 port pins on TopMetal2.
 
-Every other sign-off check passes, `frozen` among them, and every figure
-is release 1.2's to the digits given: setup and hold in every mode and
-corner (worst setup +0.267 ns in `mbist`, worst hold +0.068 ns at the fast
-corner, egress outputs +0.137 ns), slew, capacitance and fanout, clock-pin
-slew 111.9 ps, DRC on the merged GDS with the kit's decks (0 markers), LVS
-(25 of 25), antennas and IR drop. Every project check of `make signoff`
-passes with its planted fault caught, `check-utilization` at 54.6% among
-them.
+**Release 1.3** (run 19, made again from empty by run 23, commit 6562e27)
+is the latest declared release, not signed off: `SIGNOFF OPEN aytos: 30
+passed; open: routing` and, with `--release`, `SIGNOFF FAIL`. It held the
+change in `rtl/` and judged it with release 1.2's configuration; its
+port pins are on TopMetal2. Releases 1.2 (run 17, and run 18 the same build
+from an empty folder), 1.1 (run 16) and 1.0 (run 14) came before it.
 
-The change is the stage `eco_metal` (`flow/eco_metal.tcl`): a NOR gate and
-an inverter of the spare group `spare_7_6`, 103.3 um from the status
-register, now drive its bit 16, and the changed nets are routed again on
-Metal1 to Metal4. Sign-off's `frozen` check, against release 1.2's
-`eco_fix` database, passes with no cell added, removed, resized or moved,
-8 nets routed again and no change to the base layers, placement,
-ports, pins, outline, clock tree or the layers from TopVia1 up; `equiv` and
-`rtl` prove the layout equal to the RTL with the new field. On a trial in
-which one cell was also moved, `frozen` failed (run 19 record).
+**RTL freeze.** The RTL in `rtl/` is release 1.2's, frozen at commit
+db9d58e, which added the root clock gates (run 07) because idle power was
+22.47% of full load against 15%. The layout revision field is a change to
+it in `eco/rtl.patch`. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
 
-`signoff run signoff/aytos.toml --release` on run 19's build gives
-`SIGNOFF FAIL aytos (not signed off): 31 passed; failed: routing`, since a release run allows no open row, not even a `tool:`
-row (not run again on run 23). **Release 1.3** is run 19's build, made
-again from empty by run 23, declared as not signed off, with
-the hand-off package of `make handoff` listed in its manifest, which the
-run record commits (`runs/19_manifest.txt`). Releases 1.2 (run 17, and run
-18 the same build from an empty folder), 1.1 (run 16) and 1.0 (run 14)
-came before it.
-
-**RTL freeze.** The RTL is frozen as of commit 6f84f28, which added the
-layout revision field of the status word (bits 19:16) so that the gateway
-software can tell a part changed in metal from a release 1.2 part. Release
-1.2's RTL was frozen at commit db9d58e, which added the root clock gates
-(run 07) because idle power was 22.47% of full load against 15%. A later
-RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit message.
-
-The table gives each target with its figure on run 23 (release 1.3, commit
-6562e27), whose figures equal those of run 19 (commit a34f7cc) and of the
-closing builds of release 1.2
-(runs 17 and 18) to the digits given, unless the row names another run.
+The table gives each target with its figure for the change on run 24
+(`signoff/aytos_eco.toml`, commits ca0ee30 to c7f7e3c), unless the row names
+another run. Apart from the rows on routing layers, equivalence and the
+metal-only change, these figures equal release 1.3's (runs 19 and 23) and
+release 1.2's (runs 17 and 18, and run 24's release 1.2 run) to the digits
+given.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -88,7 +68,7 @@ closing builds of release 1.2
 | Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.068 ns at the fast corner, +0.106 ns typical, +0.166 ns slow; egress outputs +0.137 ns (`tx_data[14]`, fast corner); run 16: egress +0.017 ns; run 15: -0.054 ns | sign-off `slack` | met |
 | Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench workload run, sign-off `bench` | met |
 | Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench | met |
-| Cells | about 31,000 | 30,974 at the layout's base synthesis (30,749 for the RTL as it stands, `resynth`); sign-off's `size` check counts 30,688 logic cells in `resynth` (runs 17 and 18: 30,913 in the base netlist) | sign-off `size` | met |
+| Cells | about 31,000 | 30,974 at the layout's base synthesis (release 1.2's netlist); 30,749 for the change's patched RTL (`resynth`), of which sign-off's `size` check counts 30,688 logic cells | sign-off `size` | met |
 | Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% (cells 1,008,923 um2 and macros 798,416 um2 over 3,307,633 um2); hold buffers 1.39% of the core (run 16: 55.1%, 1.88%) | `make check-utilization` | met |
 | Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | sign-off `placement` and `goals` | met |
 | Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | `make check-final-clock-gating` | met |
@@ -101,12 +81,12 @@ closing builds of release 1.2
 | Spare cells | within 200 um | 150.1 um worst, 121 groups | `make check-spares` | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 5.000 um | `make check-tm2` | met |
 | Antennas | no violation | none (sign-off `antenna`); the kit's strict deck finds no marker | sign-off `antenna`, `make check-antenna-strict` | met |
-| Signal routing layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5; sign-off counts the 58 signal pads' TopMetal2 bond pins | `make check-top-layer` | met by the project's check; sign-off row is a `tool:` row |
+| Signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or port pin above Metal5 in the change (`routing` 6 of 6); release 1.2's layout has its 58 port pins on TopMetal2 (its listed row) | sign-off `routing` | met by the change |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over in any mode or corner; run 16: one pin (`u_fresh` BIST address bit 0, 0.623 ns against 0.5952 ns); run 06: up to 1,382 slew pins | sign-off `electrical` | met |
 | Clock slew | 150 ps at the typical corner | 111.9 ps worst of 7,627 clock pins (run 16: 113.1 ps; run 06: 157.6 ps) | sign-off `clocks` | met |
 | DRC and LVS | clean on the merged GDS | no DRC marker (run 14: 180 where VSS pad straps met the core rings); LVS 25 of 25, 190,772 instances | sign-off `drc`, `lvs` | met |
-| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6, against the RTL with the layout revision field at 1 | sign-off | met |
-| Metal-only change | base layers, placement, pins, outline and clock tree of release 1.2 kept | `frozen` 11 of 11 against release 1.2's `eco_fix` database: 0 cells added, removed, resized or moved, 8 nets routed again, no change from TopVia1 up | sign-off `frozen` | met |
+| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6, the change against its patched RTL; release 1.2's layout against `rtl/` the same | sign-off | met |
+| Metal-only change | base layers, placement, ports, pin order, outline and clock tree of release 1.2 kept; no cell added, removed, resized or moved; 8 nets routed again | `frozen` 12 of 12 against release 1.2's `eco_fix` database (58 port pins excepted, moved from TopMetal2 to Metal5 at the same place); goals: 0 cells added, removed, resized or moved, `nets_rerouted` 8 | sign-off `frozen`, `goals` | met |
 | Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | sign-off `coverage` | met |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% (26 of 30) and 80% (16 of 20); the eight survivors are listed below | sign-off `mutants` | met |
 
@@ -226,6 +206,14 @@ Open items
 (`aytos:routing:top_layer`, its 58 port pins on TopMetal2, which release
 1.4 moves to Metal5); the change's configuration `aytos_eco` has none.
 
+- **Release 1.4 is not built clean.** Run 24 tried the change on run 23's
+  build, whose base stages were not built again. The clean build (one
+  `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build
+  folder, every base stage held to release 1.2's by sha256) has not been
+  run, and release 1.4 is not declared; no hand-off manifest of it is
+  committed. Three sign-off runs at once ran out of the machine's 47 GB
+  in run 24 (the release run was killed); `make signoff` now runs at most
+  two at once.
 - **Placement is not repeatable.** At eight threads the placement stage's
   database changed from run to run in the repeats of the runs 20 to 22
   record (four buffers and their nets with other object ids, and a
@@ -293,8 +281,9 @@ Open items
   +0.068 ns, and the slow views `func` setup +0.067 ns where sign-off reads
   +0.287 ns. The kit's views are kept, since the flow uses only the kit.
 - **Surviving mutants.** Eight drawn mutants survive sign-off's `mutants`
-  check (runs 17 and 18, and `--only design,bench,coverage,mutants` at
-  commit e490b67), four of the 30 drawn over all modules and four of the 20
+  check (runs 17 and 18, `--only design,bench,coverage,mutants` at commit
+  e490b67, and `signoff/aytos_eco.toml --only coverage,mutants` on the
+  change's patched copy at ca0ee30, the same eight at the same lines), four of the 30 drawn over all modules and four of the 20
   in control logic, because no use of the ports that the interface
   specification allows tells them from the design. Each was also applied by
   hand to a scratch copy of the RTL, and the nine bench runs with seeds 1 to
