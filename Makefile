@@ -63,8 +63,6 @@ $(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src
 
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)): $(ECO_SRC)/design.json
-	test -f $@
 
 eco-src-unpatched-rtl:
 	python3 scripts/eco_src.py --design design.json --out $(ECO_SRC) --patch eco/bench.patch

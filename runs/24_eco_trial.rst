@@ -164,7 +164,53 @@ copy of the RTL and bench.
 5 Second part
 =============
 
-RERUN_SECTION
+At b6e06e4 the change's two runs ran again side by side, four threads
+each, on the same build (``make eco-src`` found the copy up to date).
+
+The change, with ``--record``, 18:28 to 19:20 UTC::
+
+    SIGNOFF PASS aytos_eco: 31 passed; not applicable: rebuilt, levels, record
+
+``frozen`` 12 of 12 (``note: pins: frozen.except allows 58 changes``) with
+``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=8``; ``goals`` 7 of 7; ``routing`` 6 of 6 with ``top_layer``
+(TopMetal1 and TopMetal2 carry 0 um of signal wire); ``drc`` 3 of 3 with 0
+markers; ``lvs`` 25 of 25; ``antenna``; ``equiv`` 6 of 6 and ``rtl`` 6 of 6
+against the patched copy; ``gatesim`` 18 of 18; ``faults`` 2 of 2. The
+figures are release 1.3's: ``func`` setup +0.287 ns and ``mbist`` +0.267 ns
+(slow), ``shift`` +3.775 ns, hold +0.068 ns (fast), clock slew 111.9 ps, IR
+drop 0.250% (3.00 mV), utilization 54.6%, lines 99.895% and branches
+99.642%, mutants 86.7% (26 of 30) and 80% (16 of 20), the same eight
+survivors as before, 30,749 cells in the patched RTL's synthesis (30,688
+logic cells), wire 4,125,047 um. The run wrote the 18 rows of
+``aytos_eco`` in ``runs/signoff.csv``.
+
+The release run beside it ended at 19:00 with ``SIGNOFF FAIL aytos_eco (not
+signed off): 31 passed; failed: record`` (``runs/signoff.csv has no row for
+aytos_eco``): every other check passed, with nothing open, but the record
+had no row of the new configuration when it started. Run again alone after
+the rows were written, from 19:20 UTC::
+
+RELEASE2_RESULT
+
+``scripts/record_check.py`` then failed on release 1.2's rows: the copy of
+the repository had been brought to b6e06e4 after release 1.2's run of
+16:16 had renewed its rows, and that took back the committed rows, which
+are release 1.3's (run 23: 30,749 cells, wire 4,125,047 um, setup
++0.267347 ns, where release 1.2's run gave 30,974, 4,124,790 um and
++0.267346 ns). The committed ``aytos`` rows are therefore still release
+1.3's; the clean build renews them.
+
+The hand-off then passed (``READBACK PASS``, ``HANDOFF PASS``): the abstract
+LEF's signal pins read ``Metal5 58``, and the read-back's new item failed,
+as it must, on a copy with ``core_clk`` raised to TopMetal2
+(``check-handoff-fault``, 5 of 5 caught). ``check-idle-power`` failed again,
+since the power runs, built by date, were not built again from the
+change's copy: make found their old build newer than the copy's files.
+The power runs now take a content stamp of their sources (``scripts/power.mk``),
+and with it ``check-idle-power`` passed on the change (idle 3.885 mW, 8.84%
+of full load against 15%) and ``check-idle-power-fault`` caught its two
+faults. ``check-gds-shapes-fault`` caught its three faults.
 
 6 Time
 ======
@@ -178,5 +224,7 @@ GDS of eco_metal               16:16 to 16:35  20 min
 sign-off, release 1.2          16:16 to 17:08  52 min
 sign-off, the change           16:35 to 17:29  54 min
 hand-off and project checks    17:29 to 18:06  37 min
-RERUN_TIMES
+the change's runs again        18:28 to 19:20  52 min
+hand-off, checks that missed   19:20 to 19:37  17 min
+release run again, alone       19:20 to RELEASE2_END
 =============================  ==============  ========

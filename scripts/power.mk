@@ -41,7 +41,15 @@ $(POWER_BUILD)/models/pads.v: $(POWER_BUILD)/models/cells.v
 # -----------------------------------------------------------------------------
 # Workload windows from the RTL
 # -----------------------------------------------------------------------------
-$(POWER_BUILD)/rtl/obj/bench: $(POWER_RTL) $(POWER_BENCH) $(CELL_MODELS)
+# The runs are built again when the content of their sources changes
+$(POWER_BUILD)/stamps/rtl_bench: FORCE | $(ECO_SRC)/design.json
+	@$(STAMP) $@ $(POWER_RTL) $(POWER_BENCH) <(echo $(POWER_RTL) $(POWER_BENCH))
+
+$(POWER_BUILD)/stamps/gate_sim: FORCE | $(ECO_SRC)/design.json $(POWER_NETLIST)
+	@$(STAMP) $@ $(POWER_NETLIST) $(POWER_BENCH) tests/power/aytos_power_main.cpp \
+	    <(echo $(POWER_NETLIST) $(POWER_BENCH))
+
+$(POWER_BUILD)/rtl/obj/bench: $(POWER_BUILD)/stamps/rtl_bench $(CELL_MODELS)
 	mkdir -p $(POWER_BUILD)/rtl
 	$(VERILATOR_BENCH) --binary --Mdir $(POWER_BUILD)/rtl/obj -o bench $(CELL_MODELS) $(POWER_RTL) $(POWER_BENCH) \
 	    > $(POWER_BUILD)/rtl/build.log 2>&1 || (tail -20 $(POWER_BUILD)/rtl/build.log; false)
@@ -56,7 +64,7 @@ $(POWER_BUILD)/rtl/workload.log: $(POWER_BUILD)/rtl/obj/bench
 # -----------------------------------------------------------------------------
 # The harness replaces the generated main and dumps the design in the
 # windows it is given, one VCD file each.
-$(POWER_BUILD)/gates/obj/sim: $(POWER_NETLIST) $(POWER_BENCH) $(CELL_MODELS) tests/power/aytos_power_main.cpp
+$(POWER_BUILD)/gates/obj/sim: $(POWER_BUILD)/stamps/gate_sim $(CELL_MODELS)
 	mkdir -p $(POWER_BUILD)/gates
 	$(VERILATOR_BENCH) --cc --exe --build --trace --trace-underscore \
 	    --Mdir $(POWER_BUILD)/gates/obj -o sim $(CELL_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
