@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run 24: trial of release 1.4 (ECO form, port pins on Metal5) on run 23
-=====================================================================
+======================================================================
 
 Run 24 tries the metal-only change of release 1.4 on an existing build
 before a clean build is made of it. Release 1.4 is release 1.2's layout
@@ -191,7 +191,10 @@ aytos_eco``): every other check passed, with nothing open, but the record
 had no row of the new configuration when it started. Run again alone after
 the rows were written, from 19:20 UTC::
 
-RELEASE2_RESULT
+    SIGNOFF PASS aytos_eco: 32 passed; not applicable: rebuilt, levels
+
+Every check passed with nothing open, the release bars and the record (the
+main figures within 2% of the ``aytos_eco`` rows) among them.
 
 ``scripts/record_check.py`` then failed on release 1.2's rows: the copy of
 the repository had been brought to b6e06e4 after release 1.2's run of
@@ -225,6 +228,7 @@ sign-off, release 1.2          16:16 to 17:08  52 min
 sign-off, the change           16:35 to 17:29  54 min
 hand-off and project checks    17:29 to 18:06  37 min
 the change's runs again        18:28 to 19:20  52 min
-hand-off, checks that missed   19:20 to 19:37  17 min
-release run again, alone       19:20 to RELEASE2_END
+hand-off and three checks      19:20 to 19:24  4 min
+power checks again             19:31 to 19:35  4 min
+release run again, alone       19:20 to 19:54  34 min
 =============================  ==============  ========

@@ -31,6 +31,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 21   place          efde127 [o]  n/a       n/a       n/a         n/a       n/a  not kept
 22   eco_metal      e830fca [o]  n/a       n/a       not judged  0         0    as run 19
 23   gds, sign-off  6562e27 [p]  +0.267    0.00      +0.068      0         0    1,008,923
+24   gds, sign-off  ca0ee30 [q]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -122,3 +123,11 @@ SIGNOFF_FLAGS=--record`` from an empty build folder at 6562e27, every base
 stage release 1.2's by sha256 (placement at its first try), the metal-only
 stage, sign-off, hand-off views and project checks; its databases, report
 and hand-off files equal run 19's apart from dates. See the run 23 record.
+
+Note q. Trial of release 1.4 on a copy of run 23's build: release 1.2's
+base as run 23 built it (synthesis run again, release 1.2's netlist), the
+change in the project's ECO form (``eco/``, ``signoff/aytos_eco.toml``),
+with the 58 signal port pins moved to Metal5. ``SIGNOFF PASS aytos_eco``
+(31 passed) at b6e06e4, ``SIGNOFF OPEN aytos`` (29 passed, open: routing,
+the listed row) for release 1.2's layout. Not a clean build. See the run
+24 record.

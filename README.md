@@ -31,7 +31,9 @@ TopMetal2, kept in the project's ECO form (`eco/`, `signoff/aytos_eco.toml`;
 (run 24, commits ca0ee30 to c7f7e3c) but not yet built clean from an empty
 build folder, which is what declares it.
 
-Run 24 gave, for the change (`signoff/aytos_eco.toml`): RUN24_ECO_VERDICT
+Run 24 gave, for the change (`signoff/aytos_eco.toml`), `SIGNOFF PASS
+aytos_eco: 31 passed` and, with `--release`, `SIGNOFF PASS aytos_eco: 32
+passed`, with nothing pending, at commit b6e06e4.
 Its first run failed only `frozen`, on the 58 moved pins, before the
 configuration excepted them by port name. `routing` (with `top_layer`),
 `drc`, `lvs` and `antenna` pass on the changed layout and its GDS, and the
@@ -113,7 +115,9 @@ with scan stitching and spare groups (each stage held to release 1.2's
 base by sha256); the project's floorplan, clock-gating and root-gate
 checks and the GDS shape comparison's fault case (each with a planted
 fault that it must catch); and `signoff run --early` on the placed
-database. CI_TIME_LINE
+database. It took 11.4 minutes in a clean clone with an empty HOME at
+commit 3665952, beside a sign-off run (9.8 minutes at 4174101; 11.2 at
+c3f5844 before the change's configuration, 9.4 at a34f7cc).
 
 The frozen design is release 1.2's: `rtl/`, `tb/`, the constraints and
 `flow/synth.tcl` are release 1.2's text (commit f9dad2f), and make rebuilds
@@ -141,8 +145,10 @@ the GDS of that layout and `signoff run signoff/aytos.toml` on it into
 (`flow/eco_metal.tcl`, `doc/integration.rst` section 6.1), its merged GDS
 (`flow/gds.py`, `flow/fill.py`), and `signoff run signoff/aytos_eco.toml`
 into `build/signoff/aytos_eco` and with `--release` into
-`build/signoff/aytos_eco_release` (`SIGNOFF_JOBS` threads each, default 4;
-each run's status and times in `build/aytos/signoff_status`). It then
+`build/signoff/aytos_eco_release`, the release run only once release
+1.2's has ended, so that no more than two runs share the memory
+(`SIGNOFF_JOBS` threads each, default 4; each run's status and times in
+`build/aytos/signoff_status`). It then
 checks that `runs/signoff.csv` holds each recorded run's own figures
 (`scripts/record_check.py`), builds the hand-off views of the change with
 `make handoff` (merged GDS, abstract LEF, Liberty per corner, netlist with
