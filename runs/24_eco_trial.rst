@@ -201,8 +201,11 @@ the repository had been brought to b6e06e4 after release 1.2's run of
 16:16 had renewed its rows, and that took back the committed rows, which
 are release 1.3's (run 23: 30,749 cells, wire 4,125,047 um, setup
 +0.267347 ns, where release 1.2's run gave 30,974, 4,124,790 um and
-+0.267346 ns). The committed ``aytos`` rows are therefore still release
-1.3's; the clean build renews them.
++0.267346 ns). Release 1.2's run was therefore made again alone at 66cf124
+(20:01 to 20:44 UTC, eight threads, ``--record``): ``SIGNOFF OPEN aytos (not
+signed off): 29 passed; open: routing``, the same verdict and figures, and
+its rows in ``runs/signoff.csv`` are now release 1.2's. ``record_check.py``
+then passed on both configurations (18 rows each).
 
 The hand-off then passed (``READBACK PASS``, ``HANDOFF PASS``): the abstract
 LEF's signal pins read ``Metal5 58``, and the read-back's new item failed,
@@ -231,4 +234,5 @@ the change's runs again        18:28 to 19:20  52 min
 hand-off and three checks      19:20 to 19:24  4 min
 power checks again             19:31 to 19:35  4 min
 release run again, alone       19:20 to 19:54  34 min
+release 1.2's run again        20:01 to 20:44  43 min
 =============================  ==============  ========

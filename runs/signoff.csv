@@ -13,10 +13,10 @@ aytos,hold_slack_ns,0.067647
 aytos,max_delays_ns,8.5
 aytos,period_ns,8.51
 aytos,power_mw,103.172
-aytos,setup_slack_ns,0.267347
-aytos,synth_cells,30749
+aytos,setup_slack_ns,0.267346
+aytos,synth_cells,30974
 aytos,timed_endpoints,51295
-aytos,wire_length_um,4.12505e+06
+aytos,wire_length_um,4.12479e+06
 aytos_eco,bench_frame_cycles,55
 aytos_eco,bench_idle_end_ns,3.22874e+06
 aytos_eco,bench_idle_start_ns,3.22374e+06
