@@ -90,21 +90,21 @@ $(BUILD)/floorplan/aytos.odb: $(BUILD)/stamps/floorplan
 	openroad -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
-$(BUILD)/stamps/scan: FORCE
+$(BUILD)/stamps/scan: FORCE | $(BUILD)/floorplan/aytos.odb
 	@$(STAMP) $@ $(BUILD)/floorplan/aytos.odb flow/common.tcl flow/scan.tcl
 
 $(BUILD)/scan/aytos.odb: $(BUILD)/floorplan/aytos.odb $(BUILD)/stamps/scan
 	openroad -exit flow/scan.tcl > $(BUILD)/scan.log 2>&1 || (tail -20 $(BUILD)/scan.log; false)
 	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
-$(BUILD)/stamps/pdn: FORCE
+$(BUILD)/stamps/pdn: FORCE | $(BUILD)/scan/aytos.odb
 	@$(STAMP) $@ $(BUILD)/scan/aytos.odb flow/common.tcl flow/pdn.tcl flow/pad_straps.py
 
 $(BUILD)/pdn/aytos.odb: $(BUILD)/scan/aytos.odb $(BUILD)/stamps/pdn
 	openroad -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
 	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
-$(BUILD)/stamps/place: FORCE
+$(BUILD)/stamps/place: FORCE | $(BUILD)/pdn/aytos.odb
 	@$(STAMP) $@ $(BUILD)/pdn/aytos.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/*.sdc
 
 # The placement database is not repeatable at eight threads: from the same
@@ -127,14 +127,14 @@ $(BUILD)/place/aytos.odb: $(BUILD)/pdn/aytos.odb $(BUILD)/stamps/place
 	    test $$status = 1 && test $$try -lt $(PLACE_TRIES) || { rm -f $@; exit 1; }; \
 	done
 
-$(BUILD)/stamps/cts: FORCE
+$(BUILD)/stamps/cts: FORCE | $(BUILD)/place/aytos.odb
 	@$(STAMP) $@ $(BUILD)/place/aytos.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl flow/routing.tcl constraints/*.sdc
 
 $(BUILD)/cts/aytos.odb: $(BUILD)/place/aytos.odb $(BUILD)/stamps/cts
 	openroad -exit flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
-$(BUILD)/stamps/grt: FORCE
+$(BUILD)/stamps/grt: FORCE | $(BUILD)/cts/aytos.odb
 	@$(STAMP) $@ $(BUILD)/cts/aytos.odb flow/common.tcl flow/routing.tcl flow/grt.tcl constraints/*.sdc
 
 $(BUILD)/grt/aytos.odb: $(BUILD)/cts/aytos.odb $(BUILD)/stamps/grt
@@ -142,7 +142,7 @@ $(BUILD)/grt/aytos.odb: $(BUILD)/cts/aytos.odb $(BUILD)/stamps/grt
 	openroad -exit flow/grt.tcl > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; false)
 	flow/base_check.sh $@ || { rm -f $@; exit 1; }
 
-$(BUILD)/stamps/route: FORCE
+$(BUILD)/stamps/route: FORCE | $(BUILD)/grt/aytos.odb
 	@$(STAMP) $@ $(BUILD)/grt/aytos.odb flow/common.tcl flow/route.tcl flow/hold_mode.tcl flow/routing.tcl constraints/*.sdc
 
 $(BUILD)/route/aytos.odb: $(BUILD)/grt/aytos.odb $(BUILD)/stamps/route
@@ -171,7 +171,7 @@ endef
 $(ECO_SPEF): $(BUILD)/route/aytos.odb
 	$(call stage_parasitics,route,$(ECO_SIGNOFF))
 
-$(BUILD)/stamps/eco: FORCE
+$(BUILD)/stamps/eco: FORCE | $(BUILD)/route/aytos.odb
 	@$(STAMP) $@ $(BUILD)/route/aytos.def flow/common.tcl flow/routing.tcl flow/eco.tcl constraints/*.sdc
 
 $(BUILD)/eco/aytos.odb: $(BUILD)/route/aytos.odb $(BUILD)/stamps/eco $(ECO_SPEF)
@@ -191,7 +191,7 @@ $(HOLD_SPEF): $(BUILD)/eco/aytos.odb
 
 HOLD_STEPS   = clock electrical mbist shift egress route
 
-$(BUILD)/stamps/eco_hold: FORCE
+$(BUILD)/stamps/eco_hold: FORCE | $(BUILD)/eco/aytos.odb
 	@$(STAMP) $@ $(BUILD)/eco/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_steps.sh flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc <(echo $(HOLD_STEPS))
 
 $(BUILD)/eco_hold/aytos.odb: $(BUILD)/eco/aytos.odb $(BUILD)/stamps/eco_hold $(HOLD_SPEF)
@@ -213,7 +213,7 @@ $(FIX_SPEF): $(BUILD)/eco_hold/aytos.odb
 
 FIX_STEPS   = electrical func mbist shift route
 
-$(BUILD)/stamps/eco_fix: FORCE
+$(BUILD)/stamps/eco_fix: FORCE | $(BUILD)/eco_hold/aytos.odb
 	@$(STAMP) $@ $(BUILD)/eco_hold/aytos.def flow/common.tcl flow/eco_hold.tcl flow/eco_steps.sh flow/eco_reroute.tcl flow/routing.tcl constraints/*.sdc <(echo $(FIX_STEPS))
 
 $(BUILD)/eco_fix/aytos.odb: $(BUILD)/eco_hold/aytos.odb $(BUILD)/stamps/eco_fix $(FIX_SPEF)
@@ -231,7 +231,7 @@ $(BUILD)/eco_fix/aytos.odb: $(BUILD)/eco_hold/aytos.odb $(BUILD)/stamps/eco_fix 
 BASE_LAYOUT_REVISION := 0
 LAYOUT_REVISION      := 1
 
-$(BUILD)/stamps/eco_metal: FORCE
+$(BUILD)/stamps/eco_metal: FORCE | $(BUILD)/eco_fix/aytos.odb
 	@$(STAMP) $@ $(BUILD)/eco_fix/aytos.def flow/common.tcl flow/routing.tcl flow/eco_metal.tcl \
 	    <(echo $(BASE_LAYOUT_REVISION) $(LAYOUT_REVISION))
 

@@ -9,7 +9,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 .PHONY: gds gds-picture gds-density base-gds base-gds-compare eco-gds-compare check-gds-shapes-fault
 
-$(BUILD)/stamps/gds: FORCE
+$(BUILD)/stamps/gds: FORCE | $(BUILD)/$(FINAL_STAGE)/aytos.odb
 	@$(STAMP) $@ $(BUILD)/$(FINAL_STAGE)/aytos.def flow/gds.py flow/fill.py
 
 $(BUILD)/gds/aytos.gds: $(BUILD)/$(FINAL_STAGE)/aytos.odb $(BUILD)/stamps/gds
@@ -27,7 +27,7 @@ gds: $(BUILD)/gds/aytos.gds
 # apart from the dates of its header records
 BASE_GDS = $(BUILD)/gds_base/aytos.gds
 
-$(BUILD)/stamps/gds_base: FORCE
+$(BUILD)/stamps/gds_base: FORCE | $(BUILD)/eco_fix/aytos.odb
 	@$(STAMP) $@ $(BUILD)/eco_fix/aytos.def flow/gds.py flow/fill.py
 
 $(BASE_GDS): $(BUILD)/eco_fix/aytos.odb $(BUILD)/stamps/gds_base
