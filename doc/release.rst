@@ -2,56 +2,76 @@
 Aytos-CSE release notes
 =======================
 
-Release 1.4, release 1.2's layout with the layout revision field at 1 and
-the signal port pins on Metal5, made in the project's ECO form, is in
-preparation: it has been tried on run 23's build (run 24 record) and is not
-declared until a clean build of it is signed off.
-
-1 Release 1.3
+1 Release 1.4
 =============
 
-Release 1.3 of Aytos-CSE is release 1.2's layout with one metal-only
-change: the layout revision field of the ring status word (bits 19:16) reads
-1, where release 1.2 parts read 0 (interface specification, section 7.3).
-It is built by run 19, and built again from an empty build folder by one
-``make signoff`` in run 23 (commit 6562e27), whose layout, GDS (apart from
-dates), sign-off report and hand-off files equal run 19's. It is **not
-signed off**, for the same single
-``tool:`` row as release 1.2 (section 4)::
+Release 1.4 of Aytos-CSE is release 1.3's silicon with its port pins on
+Metal5, with the change kept in the project's ECO form. Its layout is
+built from an empty build folder by one ``make signoff`` in run 25 (commit
+7ccf03e) and is **signed off**::
 
-    SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing
-    SIGNOFF FAIL aytos (not signed off): 31 passed; failed: routing
+    SIGNOFF PASS aytos_eco: 31 passed
+    SIGNOFF PASS aytos_eco: 32 passed   (--release)
 
-The base is release 1.2's layout, made again by make from the current
-commit: the base synthesis holds the field at 0 and gives release 1.2's
-netlist byte for byte, and every layout database from synthesis to
-``eco_fix`` equals release 1.2's by md5, in a build from an empty folder
-and in run 18's build (run 19 record, section 1). The change is the stage
-``eco_metal`` (``flow/eco_metal.tcl``). It takes a NOR gate and an inverter
-of the spare group ``spare_7_6``, 103.3 um from the status register, and
-moves the register's D input to them. It routes seven nets again, on
-Metal1 to Metal4, and removes one net. No cell is added, removed, moved or
-resized.
+Release 1.4 is **not yet declared**. Run 25's ``make signoff`` missed
+its hand-off and the hand-off's fault check, which reads the hand-off's
+manifest, and passed every other project check. The miss came because make built the GDS
+again after sign-off had judged it (a content stamp taken under ``make
+-j`` before the change's DEF existed; the new GDS equals the judged one
+apart from its dates). Commit 4f9601c fixes the stamps, and a second
+``make handoff`` at that commit on the judged GDS passed. Release 1.4 is
+declared by a clean ``make signoff`` at the fixed commit that passes from
+end to end; the package below is run 25's.
 
-The layers that changed are Metal1 to Metal4 and Via1 to Via3, in the
-wires of those eight nets, and the metal fill that the GDS stage draws on
-those layers round them. Sign-off's ``frozen`` check compares the layout
-with release 1.2's ``eco_fix`` database and reports ``cells_added=0
-cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=8``, with no
-change to the base layers (the cells and their places, fillers and decaps
-included), placement, ports, pins, pin order, outline, clock tree or the
-layers from TopVia1 up, which carry the supply grid and the bond pads. The
-GDS stage draws the Activ and GatPoly fill from the cell outlines and base
-layers alone, so that fill is release 1.2's by construction; no comparison
-of the GDS by layer was made.
+It is release 1.2's layout with one metal-only change, as release 1.3 was.
+The layout revision field of the ring status word (bits 19:16) reads 1, as
+on release 1.3 parts, where release 1.2 parts read 0 (interface
+specification, section 7.3). No drawn shape differs from release 1.3's, so
+the field keeps release 1.3's value. What is new is the form of the change
+and the layer of the port pins:
+
+- The frozen design is release 1.2's: ``rtl/``, ``tb/``, the constraints
+  and ``flow/synth.tcl`` are release 1.2's text, and make rebuilds release
+  1.2's layout from them, held at every stage to release 1.2's files by
+  sha256. The RTL change (``eco/rtl.patch``) and the bench's expectation of
+  it (``eco/bench.patch``) are applied by make to a copy under the build
+  folder, which the change's synthesis, bench, coverage, mutants and
+  sign-off read.
+- The change is the stage ``eco_metal`` (``flow/eco_metal.tcl``) on release
+  1.2's ``eco_fix`` database. It takes a NOR gate and an inverter of the
+  spare group ``spare_7_6``, 103.3 um from the status register, moves the
+  register's D input to them, routes seven nets again on Metal1 to Metal4
+  and removes one. It then puts each of the 58 signal ports' pins on its
+  pad pin's Metal5 rectangle, at the same place as the TopMetal2 rectangle
+  that the pin had. No cell is added, removed, moved or resized.
+- The change has its own sign-off configuration, ``signoff/aytos_eco.toml``,
+  with the same limits, a ``[frozen]`` table against release 1.2's
+  ``eco_fix`` database and its own goals. ``frozen`` reports
+  ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+  nets_rerouted=8``, with the base layers, placement, ports, pin order,
+  outline, clock tree and the layers from TopVia1 up unchanged, and the 58
+  port pins excepted by port name, each the same rectangle on Metal5.
+
+The merged GDS differs from release 1.3's only in the ports' own shapes in
+the top cell: each pin's drawn box, pin box and label, moved unchanged from
+TopMetal2 to Metal5 (348 shapes). The pad cells draw the same rectangle on
+both layers, so the merged drawing round every pin is the same (16,240.0
+um\ :sup:`2` on each layer in both files): no mask changes, and the package
+team's bond openings and pad positions are release 1.3's
+(``make eco-gds-compare``, run 25 record).
+
+Release 1.2's layout, judged by ``signoff/aytos.toml`` in the same run,
+stays ``SIGNOFF OPEN`` on its one listed row, its port pins on TopMetal2
+(section 4).
 
 Every view of the hand-off package was made by ``make`` from committed
 files on that build, and none is committed. The run record commits the
 package's manifest, which also lists every stage database by sha256
-(``runs/19_manifest.txt``).
+(``runs/25_manifest.txt``).
 
-Release 1.2 was run 17, with run 18 the same build from an empty folder,
-release 1.1 was run 16 and release 1.0 was run 14 (section 5).
+Release 1.3 was runs 19 and 23, release 1.2 was run 17, with run 18 the
+same build from an empty folder, release 1.1 was run 16 and release 1.0 was
+run 14 (section 5).
 
 2 Contents
 ==========
@@ -60,8 +80,10 @@ release 1.1 was run 16 and release 1.0 was run 14 (section 5).
 The files of the release are listed below with their sizes. The package's
 ``manifest.txt`` also gives the stage (``eco_metal``), the commit and the
 sha256 of each, and the sha256 of every stage database; the run record
-commits it as ``runs/19_manifest.txt``. The abstract LEF, the SDC files and
-the scan tables are release 1.2's byte for byte.
+commits it as ``runs/25_manifest.txt``. The SDC files and the scan tables
+are release 1.2's byte for byte. The abstract LEF differs from release
+1.3's only in the layer of the 58 signal pins (Metal5), and its read-back
+fails on a signal pin above Metal5.
 
 ================================  ==============
 File                              Bytes
@@ -92,11 +114,13 @@ datasheet.
 3 Figures
 =========
 
-The main figures of the release build are given below, each from run 19.
-They equal release 1.2's (run 17) to the digits given.
+The main figures of the release build are given below, each from run 25
+(the change's sign-off, ``signoff/aytos_eco.toml``). They equal release
+1.3's (runs 19 and 23) and release 1.2's (run 17) to the digits given,
+except where the table says otherwise.
 
 ======================================  ====================================
-Figure                                  Run 19
+Figure                                  Run 25
 ======================================  ====================================
 Worst setup slack, ``func``, slow       +0.287 ns
 Worst setup slack, ``shift``, slow      +3.775 ns
@@ -125,17 +149,18 @@ LVS                                     25 of 25 items
 4 Open items and known limitations
 ==================================
 
-Sign-off's open row on the release build is the following.
+Release 1.4's sign-off has no open row, and ``signoff/pending`` has no
+row for ``aytos_eco``. The one row of ``signoff/pending`` is release 1.2's
+layout's, which ``signoff/aytos.toml`` judges in the same run:
 
 =============================  ==============================================================
 Row                            Figure and cause
 =============================  ==============================================================
-``aytos:routing:top_layer``    Sign-off counts the 58 signal pads' TopMetal2 bond pins against
-                               Metal5; no signal or clock wire or via lies above Metal5, and
-                               ``make check-top-layer`` stood in and passed. The row was
-                               listed as a ``tool:`` row, which it is not: sign-off counts
-                               ports by its documented rule, and release 1.4 puts the pins
-                               on Metal5.
+``aytos:routing:top_layer``    Release 1.2's layout (``eco_fix``) has its 58 signal port pins
+                               on TopMetal2, the top layer of each pad's pad pin, against the
+                               specification's signal routing on Metal1 to Metal5. No signal
+                               or clock wire or via lies above Metal5. Release 1.3 has the
+                               same pins. Release 1.4 puts them on Metal5 and meets the limit.
 =============================  ==============================================================
 
 Every project check of the release build passes, each catching its
@@ -166,16 +191,34 @@ The items below were not checked or are known limitations.
   nets run from 61 to 1,776 um on Metal2 to Metal5 (the forwarded
   ``tx_clk`` is the longest). A diode on them would be a base-layer change.
 * The base is made again by make, but the tool's placement database is not
-  the same in every run: two later clean builds (runs 20 and 21) made one
-  in which four buffers and their nets had other object ids, and their
-  detailed routing would then have differed from release 1.2's. Make now
-  holds every base stage to release 1.2's files by sha256 and runs the
-  placement stage again until it matches (runs 20 to 22 record). Run 23, a
-  clean ``make signoff`` through sign-off, hand-off and the project checks,
-  matched at every base stage, placement at its first try.
+  the same in every run: two clean builds (runs 20 and 21) made one in
+  which four buffers and their nets had other object ids, and their
+  detailed routing would then have differed from release 1.2's. Make holds
+  every base stage to release 1.2's files by sha256 and runs the placement
+  stage again until it matches (runs 20 to 22 record). Runs 23 and 25, each
+  a clean ``make signoff`` through sign-off, hand-off and the project
+  checks, matched at every base stage, placement at its first try in run 25.
+* The placement stage means to keep the 860 buffers that it puts at key
+  SRAM pins from later repair by ``set_dont_touch``, which finds no cell,
+  since ``insert_buffer`` appends a number to each name. All 860 are still
+  ``sg13g2_buf_4`` at their places in the final layout, whose base is
+  release 1.2's by sha256. A fix changes the placement stage and so the
+  base.
+* Eight mutants survive the bench (sign-off ``mutants``: 26 of 30 and 16 of
+  20, above the limits of 85% and 70%); the README lists them.
 
 5 Earlier releases
 ==================
+
+Release 1.3 was run 19 (commit a34f7cc), built again from an empty build
+folder by run 23 (commit 6562e27), whose layout, GDS (apart from dates),
+sign-off report and hand-off files equal run 19's. It had release 1.4's
+silicon, with its port pins on TopMetal2, the RTL change in ``rtl/`` and
+the change judged by release 1.2's configuration. It was not signed off:
+``SIGNOFF OPEN aytos (not signed off): 30 passed; open: routing`` and, with
+``--release``, ``SIGNOFF FAIL aytos (not signed off): 31 passed; failed:
+routing``, on the port pins that release 1.4 moves. The figures of release
+1.3 are in the run 19 record.
 
 Release 1.2 was run 17 (layout stages from ``eco`` on at commit 6e954f3,
 sign-off at 496ba56), also not signed off, with the same ``tool:`` row as

@@ -32,6 +32,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 22   eco_metal      e830fca [o]  n/a       n/a       not judged  0         0    as run 19
 23   gds, sign-off  6562e27 [p]  +0.267    0.00      +0.068      0         0    1,008,923
 24   gds, sign-off  ca0ee30 [q]  +0.267    0.00      +0.068      0         0    1,008,923
+25   gds, sign-off  7ccf03e [r]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -131,3 +132,13 @@ with the 58 signal port pins moved to Metal5. ``SIGNOFF PASS aytos_eco``
 (31 passed) at b6e06e4, ``SIGNOFF OPEN aytos`` (29 passed, open: routing,
 the listed row) for release 1.2's layout. Not a clean build. See the run
 24 record.
+
+Note r. Clean build of release 1.4: one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from an empty build folder at 7ccf03e, every base
+stage release 1.2's by sha256, the change in the project's ECO form with
+the port pins on Metal5. ``SIGNOFF PASS aytos_eco`` (plain and
+``--release``); ``SIGNOFF OPEN aytos`` on the listed row of release 1.2's
+layout. The command missed its hand-off (and the hand-off's fault check),
+since make built the GDS again after sign-off; fixed at 4f9601c, where a
+second invocation made the hand-off on the judged GDS and passed. Release
+1.4 is not declared by this run. See the run 25 record.
