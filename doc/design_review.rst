@@ -483,8 +483,8 @@ that does not exist yet is marked (planned).
        layout keeps the miss as a listed row of ``signoff/aytos.toml``.
      - run 24 (trial of the change on run 23's build: signoff
        ``routing``, ``drc``, ``lvs`` and ``antenna``, GDS compared with
-       run 19's); run 25 (release 1.4's clean build: the same checks in
-       ``SIGNOFF PASS aytos_eco``, GDS compared with run 19's)
+       run 19's); runs 25 and 26 (release 1.4's clean builds: the same
+       checks in ``SIGNOFF PASS aytos_eco``, GDS compared with run 19's)
    * - R46
      - The metal-only change of release 1.3 kept its RTL in ``rtl/``, with
        the base synthesis setting the layout revision parameter back to 0,
@@ -497,7 +497,7 @@ that does not exist yet is marked (planned).
        applies to a copy under the build folder, and
        ``signoff/aytos_eco.toml`` judges it with its own ``[frozen]`` table
        and goals; ``signoff/aytos.toml`` judges release 1.2's layout.
-     - runs 24 and 25 (``frozen`` and ``goals`` of ``aytos_eco``); sign-off
+     - runs 24, 25 and 26 (``frozen`` and ``goals`` of ``aytos_eco``); sign-off
        fault case ``unpatched_rtl`` (the patched bench fails on the
        unpatched RTL)
 

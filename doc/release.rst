@@ -6,22 +6,18 @@ Aytos-CSE release notes
 =============
 
 Release 1.4 of Aytos-CSE is release 1.3's silicon with its port pins on
-Metal5, with the change kept in the project's ECO form. Its layout is
-built from an empty build folder by one ``make signoff`` in run 25 (commit
-7ccf03e) and is **signed off**::
+Metal5, with the change kept in the project's ECO form. It is **signed off
+and declared**: one ``make signoff`` from an empty build folder in run 26
+(commit 0a162b9) built it, judged it and made its hand-off package, and
+passed from end to end::
 
     SIGNOFF PASS aytos_eco: 31 passed
     SIGNOFF PASS aytos_eco: 32 passed   (--release)
 
-Release 1.4 is **not yet declared**. Run 25's ``make signoff`` missed
-its hand-off and the hand-off's fault check, which reads the hand-off's
-manifest, and passed every other project check. The miss came because make built the GDS
-again after sign-off had judged it (a content stamp taken under ``make
--j`` before the change's DEF existed; the new GDS equals the judged one
-apart from its dates). Commit 4f9601c fixes the stamps, and a second
-``make handoff`` at that commit on the judged GDS passed. Release 1.4 is
-declared by a clean ``make signoff`` at the fixed commit that passes from
-end to end; the package below is run 25's.
+Run 25 (commit 7ccf03e) gave the same verdicts and the same databases, but
+make built the GDS again after sign-off had judged it, and the hand-off
+failed its own check; commit 4f9601c fixed the stage stamps that let it,
+and run 26 is the clean build at the fixed commit.
 
 It is release 1.2's layout with one metal-only change, as release 1.3 was.
 The layout revision field of the ring status word (bits 19:16) reads 1, as
@@ -58,7 +54,7 @@ TopMetal2 to Metal5 (348 shapes). The pad cells draw the same rectangle on
 both layers, so the merged drawing round every pin is the same (16,240.0
 um\ :sup:`2` on each layer in both files): no mask changes, and the package
 team's bond openings and pad positions are release 1.3's
-(``make eco-gds-compare``, run 25 record).
+(``make eco-gds-compare``, runs 25 and 26 records).
 
 Release 1.2's layout, judged by ``signoff/aytos.toml`` in the same run,
 stays ``SIGNOFF OPEN`` on its one listed row, its port pins on TopMetal2
@@ -67,7 +63,7 @@ stays ``SIGNOFF OPEN`` on its one listed row, its port pins on TopMetal2
 Every view of the hand-off package was made by ``make`` from committed
 files on that build, and none is committed. The run record commits the
 package's manifest, which also lists every stage database by sha256
-(``runs/25_manifest.txt``).
+(``runs/26_manifest.txt``).
 
 Release 1.3 was runs 19 and 23, release 1.2 was run 17, with run 18 the
 same build from an empty folder, release 1.1 was run 16 and release 1.0 was
@@ -80,7 +76,7 @@ run 14 (section 5).
 The files of the release are listed below with their sizes. The package's
 ``manifest.txt`` also gives the stage (``eco_metal``), the commit and the
 sha256 of each, and the sha256 of every stage database; the run record
-commits it as ``runs/25_manifest.txt``. The SDC files and the scan tables
+commits it as ``runs/26_manifest.txt``. The SDC files and the scan tables
 are release 1.2's byte for byte. The abstract LEF differs from release
 1.3's only in the layer of the 58 signal pins (Metal5), and its read-back
 fails on a signal pin above Metal5.
@@ -89,22 +85,22 @@ fails on a signal pin above Metal5.
 File                              Bytes
 ================================  ==============
 ``aytos.gds``                     197,941,444
-``aytos.lef``                     23,745
+``aytos.lef``                     23,571
 ``aytos.v``                       11,739,838
 ``aytos_pg.v``                    16,639,200
 ``aytos_slow_1p08V_125C.lib``     44,746
 ``aytos_typ_1p20V_25C.lib``       44,693
 ``aytos_fast_1p32V_m40C.lib``     44,692
-``aytos_slow_1p08V_125C.spef``    60,056,308
-``aytos_typ_1p20V_25C.spef``      60,056,305
-``aytos_fast_1p32V_m40C.spef``    60,056,308
+``aytos_slow_1p08V_125C.spef``    60,056,309
+``aytos_typ_1p20V_25C.spef``      60,056,306
+``aytos_fast_1p32V_m40C.spef``    60,056,309
 ``aytos_func.sdc``                18,659
 ``aytos_shift.sdc``               17,581
 ``aytos_mbist.sdc``               18,663
 ``aytos_scan_chains.txt``         300,995
 ``aytos_scan_vectors.txt``        107,035
-``readback.log``                  7,875
-``manifest.txt``                  4,438
+``readback.log``                  7,922
+``manifest.txt``                  4,429
 ================================  ==============
 
 The views and their read-back are described in the Aytos-CSE integration
@@ -114,13 +110,13 @@ datasheet.
 3 Figures
 =========
 
-The main figures of the release build are given below, each from run 25
+The main figures of the release build are given below, each from run 26
 (the change's sign-off, ``signoff/aytos_eco.toml``). They equal release
 1.3's (runs 19 and 23) and release 1.2's (run 17) to the digits given,
 except where the table says otherwise.
 
 ======================================  ====================================
-Figure                                  Run 25
+Figure                                  Run 26
 ======================================  ====================================
 Worst setup slack, ``func``, slow       +0.287 ns
 Worst setup slack, ``shift``, slow      +3.775 ns
@@ -195,9 +191,10 @@ The items below were not checked or are known limitations.
   which four buffers and their nets had other object ids, and their
   detailed routing would then have differed from release 1.2's. Make holds
   every base stage to release 1.2's files by sha256 and runs the placement
-  stage again until it matches (runs 20 to 22 record). Runs 23 and 25, each
+  stage again until it matches (runs 20 to 22 record). Runs 23, 25 and 26, each
   a clean ``make signoff`` through sign-off, hand-off and the project
-  checks, matched at every base stage, placement at its first try in run 25.
+  checks, matched at every base stage, placement at its first try in runs 25
+  and 26.
 * The placement stage means to keep the 860 buffers that it puts at key
   SRAM pins from later repair by ``set_dont_touch``, which finds no cell,
   since ``insert_buffer`` appends a number to each name. All 860 are still

@@ -33,6 +33,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 23   gds, sign-off  6562e27 [p]  +0.267    0.00      +0.068      0         0    1,008,923
 24   gds, sign-off  ca0ee30 [q]  +0.267    0.00      +0.068      0         0    1,008,923
 25   gds, sign-off  7ccf03e [r]  +0.267    0.00      +0.068      0         0    1,008,923
+26   gds, sign-off  0a162b9 [s]  +0.267    0.00      +0.068      0         0    1,008,923
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -142,3 +143,11 @@ layout. The command missed its hand-off (and the hand-off's fault check),
 since make built the GDS again after sign-off; fixed at 4f9601c, where a
 second invocation made the hand-off on the judged GDS and passed. Release
 1.4 is not declared by this run. See the run 25 record.
+
+Note s. The clean build that declares release 1.4: one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build folder at 0a162b9,
+with the stamp fix of 4f9601c. Every base stage release 1.2's by sha256,
+the change's database run 25's, ``SIGNOFF PASS aytos_eco`` (plain and
+``--release``), ``SIGNOFF OPEN aytos`` on the listed row of release 1.2's
+layout, and the hand-off and every project check passed; make ended with
+status 0. See the run 26 record.

@@ -10,7 +10,7 @@ and channel setup load over a register ring. The chip is one flat level,
 `aytos`, in IHP SG13G2 at 117.5 MHz, with about 31,000 cells and eight SRAM
 macros inside a 76-pad ring.
 
-![Merged GDS of run 25, release 1.4's layout](runs/aytos_gds.png)
+![Merged GDS of run 26, release 1.4](runs/aytos_gds.png)
 
 The specification is `doc/plan.rst`, the port and register behaviour
 `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
@@ -22,13 +22,15 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-**Release 1.4's layout is signed off, and release 1.4 is not yet
-declared.** Run 25, one `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-from a clean checkout at commit 7ccf03e and an empty build folder, gave
-`SIGNOFF PASS aytos_eco: 31 passed` and, with `--release`, `SIGNOFF PASS
-aytos_eco: 32 passed`, with nothing pending for `aytos_eco`. Release 1.4 is
-release 1.2's layout with one metal-only change, kept in the project's ECO
-form (`eco/`, `signoff/aytos_eco.toml`): the layout revision field of the
+**Release 1.4 is signed off and declared.** Run 26, one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout at commit 0a162b9
+and an empty build folder, passed from end to end (make status 0): it
+gave `SIGNOFF PASS aytos_eco: 31 passed` and, with `--release`, `SIGNOFF
+PASS aytos_eco: 32 passed`, with nothing pending for `aytos_eco`, built
+the hand-off views from the GDS that sign-off judged, and passed every
+project check with its planted faults caught (run 26 record). Release 1.4 is release
+1.2's layout with one metal-only change, kept in the project's ECO form
+(`eco/`, `signoff/aytos_eco.toml`): the layout revision field of the
 status word reads 1 (as in release 1.3), and each of the 58 signal port
 pins lies on its pad pin's Metal5 rectangle instead of TopMetal2
 (`doc/integration.rst` section 6.1). Every base stage of the run was
@@ -37,20 +39,10 @@ ports' own pin shapes and labels, moved unchanged to Metal5, with the
 merged drawing the same (`make eco-gds-compare`), so no mask changes.
 Release 1.2's layout, judged in the same run by `signoff/aytos.toml`, gave
 `SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing`, its one
-listed row (58 port pins on TopMetal2).
-
-Run 25's `make signoff` still ended with one miss, the hand-off: the GDS
-stage's content stamp had been taken, under `make -j`, before the change's
-DEF existed, so make built the GDS again after both sign-off runs had
-judged it, and the hand-off's own check failed (`aytos.gds is not the GDS
-that build/signoff/aytos_eco/report.json judged`), and with it
-`check-handoff-fault`, which needs the hand-off's manifest; every other
-project check passed. The new GDS equals the
-judged one apart from its date records. Commit 4f9601c makes every stage
-stamp wait for the database that it reads and `flow/stamp.sh` fail on an
-input it cannot read. A second `make handoff` at that commit, on the judged
-GDS kept from the run, passed (run 25 record). Release 1.4 is declared by
-a clean `make signoff` at the fixed commit that passes from end to end.
+listed row (58 port pins on TopMetal2). Run 25, the clean build before it
+at 7ccf03e, gave the same verdicts and figures but missed its hand-off,
+since make built the GDS again after sign-off; commit 4f9601c fixed the
+stage stamps that let it (run 25 record).
 
 **Release 1.3** (run 19, made again from empty by run 23, commit 6562e27)
 was not signed off: `SIGNOFF OPEN aytos: 30
@@ -65,12 +57,13 @@ db9d58e, which added the root clock gates (run 07) because idle power was
 it in `eco/rtl.patch`. A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message.
 
-The table gives each target with its figure for release 1.4 on run 25
-(`signoff/aytos_eco.toml`, commit 7ccf03e), unless the row names another
+The table gives each target with its figure for release 1.4 on run 26
+(`signoff/aytos_eco.toml`, commit 0a162b9), unless the row names another
 run. Apart from the rows on routing layers, equivalence and the metal-only
 change, these figures equal release 1.3's (runs 19 and 23) and release
-1.2's (runs 17 and 18, and run 25's release 1.2 run) to the digits given,
-and they equal run 24's, the trial of the change on run 23's build.
+1.2's (runs 17 and 18, and run 26's release 1.2 run) to the digits given,
+and they equal runs 24 and 25's, the trial of the change on run 23's build
+and the clean build before run 26.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -222,12 +215,6 @@ Open items
 (`aytos:routing:top_layer`, its 58 port pins on TopMetal2, which release
 1.4 moves to Metal5); the change's configuration `aytos_eco` has none.
 
-- **Release 1.4 is not declared.** Run 25's clean `make signoff` gave
-  `SIGNOFF PASS aytos_eco` (plain and `--release`) and passed every other
-  project check, but missed its hand-off, and with it the hand-off's fault
-  check, which reads the hand-off's manifest, on a GDS that make built
-  again after sign-off (fixed at 4f9601c). The clean build that declares release 1.4,
-  about five and a half hours, is to be run again at the fixed commit.
 - **Placement is not repeatable.** At eight threads the placement stage's
   database changed from run to run in the repeats of the runs 20 to 22
   record (four buffers and their nets with other object ids, and a
