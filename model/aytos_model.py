@@ -422,8 +422,9 @@ class Chip:
         header = list(frame.header)
 
         # A header cut short is answered with the words received, W4 and W5
-        # included. A rejected protect frame shows its reserved FV, or 0.
-        if frame.protect and frame.received >= 6:
+        # included. A protect frame shows its reserved FV, and one that
+        # reserved none its received W4 and W5.
+        if frame.reserved and frame.received >= 6:
             header[4:6] = [frame.fv >> 16, frame.fv & 0xFFFF]
 
         if status == Status.OK and frame.protect:

@@ -158,9 +158,10 @@ module aytos_parser (
     assign flush_go   = body_state_q == BODY_FLUSH && flush_text && out_free;
     assign end_go     = body_state_q == BODY_END && out_free;
 
-    // A frame cut inside its header is answered with the words received, so
-    // its FV is not replaced by the reserved one
-    assign start_fv   = (reply_dir_q && !header_short_q) ? reply_fv_q : header_q[31:0];
+    // A protect frame whose context reply reserved an FV (status OK) carries
+    // the reserved FV. Every other frame, and a frame cut inside its header,
+    // is answered with the W4 and W5 received.
+    assign start_fv   = (reply_dir_q && reply_status_q == 5'd0 && !header_short_q) ? reply_fv_q : header_q[31:0];
     assign start_data = {header_q[95:45], 5'd0, header_q[39:32], start_fv, 32'd0};
     assign start_aux  = {7'd0, reply_dir_q && reply_status_q == 5'd0, 5'd0, reply_gmac_q, reply_dir_q,
                          reply_window_q, reply_status_q};

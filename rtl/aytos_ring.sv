@@ -28,6 +28,8 @@ module aytos_ring (
 );
 
     localparam logic [15:0] STATUS_MARKER = 16'hA5C3;
+    // Layout revision, status bits 19:16
+    localparam logic [3:0]  LAYOUT_REVISION = 4'd1;
     localparam logic [3:0]  OP_NOP        = 4'd0;
     localparam logic [3:0]  OP_SETUP_READ = 4'd3;
 
@@ -220,7 +222,7 @@ module aytos_ring (
                           bist_running_r,
                           key_load_aborted_r,
                           last_op_d,
-                          4'h0,
+                          LAYOUT_REVISION,
                           read_data_d};
 
     always @(posedge ring_clk or negedge ring_rst_n) begin

@@ -12,6 +12,7 @@ module aytos_sram_dp #(
     input  wire            a_rst_n,
     input  wire            b_clk,
     input  wire            b_rst_n,
+    input  wire            bist_rst_n,
     input  wire            test_mode,
     input  wire            clk_en,
 
@@ -31,7 +32,8 @@ module aytos_sram_dp #(
     input  wire [BITS-1:0] b_wmask,
     output reg  [BITS-1:0] b_rdata,
 
-    // BIST: writes on port A, reads on port B, all on a_clk
+    // BIST: writes on port A, reads on port B, all on a_clk and reset by
+    // bist_rst_n (the core reset) alone
     input  wire            bist_en,
     input  wire            bist_a_req,
     input  wire            bist_a_we,
@@ -46,6 +48,20 @@ module aytos_sram_dp #(
     wire            b_sram_clk;
     wire [BITS-1:0] a_dout;
     wire [BITS-1:0] b_dout;
+    wire            b_func_rst_n;
+    wire            b_bist_rst_n;
+
+    // -------------------------------------------------------------------------
+    // Resets
+    // -------------------------------------------------------------------------
+    // The BIST registers and the BIST branch of the port-B clock take the core
+    // reset alone, so a datapath reset leaves a BIST run as it is. Behind the
+    // port-B clock multiplexer, the port-B registers take no reset: each
+    // branch of their clock is stopped while its own reset is low (b_rst_n
+    // for b_clk, bist_rst_n for a_clk), so no edge could take one, and they
+    // load their idle inputs once the clock runs again.
+    assign b_func_rst_n = B_CLOCK_MUX ? 1'b1 : b_rst_n;
+    assign b_bist_rst_n = B_CLOCK_MUX ? 1'b1 : bist_rst_n;
 
     // -------------------------------------------------------------------------
     // Port B clock
@@ -58,7 +74,7 @@ module aytos_sram_dp #(
                 .clk_a     (b_clk),
                 .rst_a_n   (b_rst_n),
                 .clk_b     (a_clk),
-                .rst_b_n   (a_rst_n),
+                .rst_b_n   (bist_rst_n),
                 .select_b  (bist_en),
                 .test_mode (test_mode),
                 .clk_out   (b_side_clk)
@@ -100,16 +116,22 @@ module aytos_sram_dp #(
 
     always @(posedge a_clk) begin
         if (!a_rst_n) begin
-            a_men_q      <= 1'b0;
-            a_wen_q      <= 1'b0;
-            a_ren_q      <= 1'b0;
+            a_men_q <= 1'b0;
+            a_wen_q <= 1'b0;
+            a_ren_q <= 1'b0;
+        end else begin
+            a_men_q <= a_req;
+            a_wen_q <= a_req & a_we;
+            a_ren_q <= a_req & ~a_we;
+        end
+    end
+
+    always @(posedge a_clk) begin
+        if (!bist_rst_n) begin
             bist_en_a_q  <= 1'b0;
             bist_a_men_q <= 1'b0;
             bist_a_wen_q <= 1'b0;
         end else begin
-            a_men_q      <= a_req;
-            a_wen_q      <= a_req & a_we;
-            a_ren_q      <= a_req & ~a_we;
             bist_en_a_q  <= bist_en;
             bist_a_men_q <= bist_a_req;
             bist_a_wen_q <= bist_a_req & bist_a_we;
@@ -160,16 +182,22 @@ module aytos_sram_dp #(
     reg            b_read_done_q;
 
     always @(posedge b_side_clk) begin
-        if (!b_rst_n) begin
-            b_men_q      <= 1'b0;
-            b_wen_q      <= 1'b0;
-            b_ren_q      <= 1'b0;
+        if (!b_func_rst_n) begin
+            b_men_q <= 1'b0;
+            b_wen_q <= 1'b0;
+            b_ren_q <= 1'b0;
+        end else begin
+            b_men_q <= b_req;
+            b_wen_q <= b_req & b_we;
+            b_ren_q <= b_req & ~b_we;
+        end
+    end
+
+    always @(posedge b_side_clk) begin
+        if (!b_bist_rst_n) begin
             bist_en_b_q  <= 1'b0;
             bist_b_men_q <= 1'b0;
         end else begin
-            b_men_q      <= b_req;
-            b_wen_q      <= b_req & b_we;
-            b_ren_q      <= b_req & ~b_we;
             bist_en_b_q  <= bist_en;
             bist_b_men_q <= bist_b_req;
         end
@@ -190,7 +218,7 @@ module aytos_sram_dp #(
     end
 
     always @(posedge b_side_clk) begin
-        if (!b_rst_n) begin
+        if (!b_bist_rst_n) begin
             b_read_done_q <= 1'b0;
         end else begin
             b_read_done_q <= bist_en_b_q ? bist_b_men_q : b_ren_q;

@@ -94,6 +94,17 @@ module aytos_tb_bist;
     traffic(6, 64);
     host.drain();
 
+    // a port reset during BIST, which goes on and passes
+    start_accepted();
+    repeat (2) ring.transfer(ring.command_word(ring.OP_NOP, 0, '0));
+    aytos_tb.pulse_port_reset();
+    ring.wait_core_ready();
+    if (!ring.status[ring.BIST_DONE] || !ring.status[ring.BIST_PASS] || ring.status[ring.BIST_FAIL])
+      fail($sformatf("BIST with a port reset in it did not pass, status %h", ring.status[31:0]));
+    configure();
+    traffic(6, 64);
+    host.drain();
+
     // core reset during BIST, then a configured channel is disabled
     start_accepted();
     repeat (3) begin

@@ -252,7 +252,7 @@ package aytos_tb_model;
     // rejected frames are their header only
     if (status != STATUS_OK) begin
       header[3][12:8] = status;
-      if (protect && count >= 6) {header[4], header[5]} = assigned ? fv : 32'h0;
+      if (protect && count >= 6 && assigned) {header[4], header[5]} = fv;
       foreach (header[i]) egress.push_back(header[i]);
       return;
     end

@@ -25,6 +25,7 @@ module aytos_tb_ring (
   localparam bit [3:0]   OP_SETUP_WRITE = 4'd2;
   localparam bit [3:0]   OP_SETUP_READ  = 4'd3;
   localparam bit [3:0]   OP_BIST_START  = 4'd4;
+  localparam bit [3:0]   OP_UNUSED      = 4'd15;
 
   localparam int         BUSY           = 31;
   localparam int         REFUSED        = 30;
@@ -35,7 +36,8 @@ module aytos_tb_ring (
   localparam int         BIST_RUNNING   = 25;
   localparam int         KEY_ABORTED    = 24;
 
-  localparam bit [15:0]  MARKER         = 16'hA5C3;
+  localparam bit [15:0]  MARKER          = 16'hA5C3;
+  localparam bit [3:0]   LAYOUT_REVISION = 4'd1;
 
   // ----------------------------------------------------------------------------
   // Transfers
@@ -103,8 +105,11 @@ module aytos_tb_ring (
       expect_zeros = 1'b0;
     end else if (back_to_back) begin
       status = shifted;
-      if (status[143:128] != MARKER || status[127:32] != '0 || status[19:16] != '0)
+      if (status[143:128] != MARKER || status[127:32] != '0)
         fail($sformatf("ring status word %h lacks its marker or has stray bits", status));
+      if (status[19:16] != LAYOUT_REVISION)
+        fail($sformatf("ring status word %h reads layout revision %0d, expected %0d", status, status[19:16],
+                       LAYOUT_REVISION));
     end
   endtask
 

@@ -299,6 +299,33 @@ class Freshness(unittest.TestCase):
         self.assertEqual(status_of(chip.process(bad)), Status.FORMAT)
         self.assertEqual(chip.process(good)[5], 2)
 
+    def test_protect_rejected_without_reservation(self):
+        # rejected at the setup check: the received W4 and W5 come back
+        sent = frame_words(header_words(5, 0x12345678, GCM, sdt=0xFA, vcid=0x1A, af=0xD2F121C0), bytes(16))
+        chip = Chip()
+        chip.key_write(5, KEY)
+        chip.setup_write(5, setup_word(enable=False, protect=True))
+        disabled = chip.process(sent)
+        self.assertEqual(disabled, [0xFA1A, 0xD2F1, 0x21C0, 0x0305, 0x1234, 0x5678])
+        chip = Chip()
+        chip.setup_write(5, setup_word(protect=True))
+        self.assertEqual(status_of(chip.process(sent)), Status.NOKEY)
+        self.assertEqual(chip.process(sent)[4:6], [0x1234, 0x5678])
+        chip = make_chip(protect=True, service=GMAC)
+        self.assertEqual(chip.process(sent)[3:6], [0x0505, 0x1234, 0x5678])
+        chip = make_chip(channel=3)
+        chip.process(verify_frame(3, FV_TOP - 1, b""))
+        chip.setup_write(3, setup_word(protect=True))
+        fresh = chip.process(frame_words(header_words(3, 0xABCD0123, GCM), b""))
+        self.assertEqual(status_of(fresh), Status.FRESH)
+        self.assertEqual(fresh[4:6], [0xABCD, 0x0123])
+        # rejected after its reservation: the reserved value comes back
+        chip = make_chip(protect=True)
+        self.assertEqual(chip.process(frame_words(header_words(5, 0x12345678, GCM), b"ok"))[4:6], [0, 0])
+        length = chip.process(frame_words(header_words(5, 0x12345678, GCM), bytes(2049)))
+        self.assertEqual(status_of(length), Status.LENGTH)
+        self.assertEqual(length[4:6], [0, 1])
+
     def test_key_load_clears_freshness(self):
         chip = make_chip()
         chip.process(verify_frame(5, 40, b""))
