@@ -58,10 +58,11 @@ Name                Dir.   Side   Clock         Function
 
 The three input clocks are asynchronous to each other and must run
 continuously, also during resets. ``tx_clk`` is ``rx_clk`` through an output
-pad, so the egress port stops when the host stops ``rx_clk``. Each signal
-is sampled or launched at the rising edge of the clock in its row. The clock
-frequencies and the pin timing are given in the Aytos-CSE specification,
-sections 2.2 and 3.1.
+pad. Each signal is sampled or launched at the rising edge of the clock in its
+row. The clock frequencies and the pin timing are given in the Aytos-CSE
+specification, sections 2.2 and 3.1. Each clock may run at its nominal
+frequency or slower, and each reset must then cover 4 cycles of every clock
+that it reaches (section 10.2).
 
 
 3 Frames
@@ -130,8 +131,9 @@ the pad byte is written as zero. A rejected verify frame carries its header as
 received. A rejected protect frame carries its reserved freshness value in W4
 and W5, or the received W4 and W5 if none was reserved. A frame of either
 direction that ended inside its header is answered with the header words
-received, W4 and W5 included, and zeros for the missing ones. The closing word
-16'h09A5 holds the status ABORT in bits 12:8 and the marker 8'hA5 in bits 7:0.
+received, W4 and W5 included, and zeros for the missing ones, except the
+status field of W3, which holds the code. The closing word 16'h09A5 holds the
+status ABORT in bits 12:8 and the marker 8'hA5 in bits 7:0.
 
 3.5 Status codes
 ----------------
@@ -278,7 +280,7 @@ Bits     Field
 
 The commands are listed below. A key is written with its byte 0 in bits
 127:120. Data bits that a command does not use are ignored, and other op codes
-complete without effect.
+complete without effect. The channel field of NOP and BIST_START is ignored.
 
 ==  ===========  ====================================  =============================================
 Op  Name         Data                                  Action
@@ -308,17 +310,21 @@ Bits     Name                Meaning
 30       refused             a command was dropped, refused or aborted (cut by a core reset
                              included) after the last command was accepted
 29       core_ready          the core is out of reset, and no setup clear or BIST runs
-28       bist_done           BIST has ended since the last BIST_START, results valid
+28       bist_done           BIST has ended since it last started, results valid
 27       bist_pass           last BIST passed
 26       bist_fail           last BIST failed
 25       bist_running        BIST runs
 24       key_load_aborted    the last key load was cut by a ring reset, cleared by a core reset
                              and by the next key load
-23:20    last op             op of the last command done
+23:20    last op             op of the last command done. A command aborted by a reset is not
+                             done.
 19:16    layout revision     read only, set in metal: 0 on release 1.2 parts, 1 from release 1.3
                              on
 15:0     setup read data     setup word read by the last SETUP_READ
 =======  ==================  ===================================================================
+
+A core reset clears ``bist_done``, ``bist_pass`` and ``bist_fail``, and a
+refused BIST_START leaves them unchanged.
 
 The layout revision tells parts that share a base layer set apart: release
 1.3 is release 1.2's base layers with one metal-only change, which sets the
@@ -343,9 +349,11 @@ setup word in the status word of the first transfer after it is done.
 BIST_START is done as soon as BIST starts or is refused. It is refused unless
 the chip is idle, meaning no frame is in the ingress FIFO or the frame
 pipeline, all egress frames have left the frame buffer, and no key load runs.
-While BIST and the setup clear after it run, ``rx_ready`` and ``core_ready``
-are 0. BIST overwrites all memories, so after it each channel needs its setup
-word and key again.
+The idle check is made in the core, so a BIST_START refused by it reads
+``busy`` 1 at its own update edge and ``refused`` 1 once it is done. While
+BIST and the setup clear after it run, ``rx_ready`` and ``core_ready`` are 0.
+BIST overwrites all memories, so after it each channel needs its setup word
+and key again.
 
 
 8 Flow control
@@ -366,10 +374,11 @@ cycles late, so it can only overstate the use: ``rx_ready`` may rise later
 than the free space allows, never earlier.
 
 The host may send at most 8 words after the first ``tx_clk`` rising edge at
-which it samples ``rx_ready`` low, and then waits until it samples
-``rx_ready`` high. A word sent beyond that is a host error, and the chip drops
-words that find the FIFO full. ``rx_ready`` is also low while a reset acts on
-the ingress, during the setup clear after a core reset and while BIST runs.
+which it samples ``rx_ready`` low, counting the one that it launches at that
+edge, and then waits until it samples ``rx_ready`` high. A word sent beyond
+that is a host error, and the chip drops words that find the FIFO full.
+``rx_ready`` is also low while a reset acts on the ingress, during the setup
+clear after a core reset and while BIST runs.
 
 8.2 Egress
 ----------
@@ -379,10 +388,10 @@ host takes every word with ``tx_valid`` high at a ``tx_clk`` rising edge.
 ``tx_valid`` may be low in any cycle, inside a frame or between frames.
 ``tx_ready`` is a stop request. After the first ``rx_clk`` rising edge at
 which ``tx_ready`` is low at the chip's pin, the chip sends at most 4 more
-words, and it sends the next one only after it has seen ``tx_ready`` high. The
-host therefore lowers ``tx_ready`` while it still has room for 4 words. The
-present design sends only 1 more word after that edge, which the host must
-not rely on.
+words, counting the one that it launches at that edge, and it sends the next
+one only after it has seen ``tx_ready`` high. The host therefore lowers
+``tx_ready`` while it still has room for 4 words. The present design sends
+only 1 more word after that edge, which the host must not rely on.
 
 
 9 Ordering
@@ -433,7 +442,9 @@ seen and both are correct.
      - A command in progress in the core is aborted. A cut key load leaves key
        valid 0 and sets ``key_load_aborted``. A setup write that still waits
        for its channel is dropped, and one already written stays, so the host
-       reads back either the old or the new word.
+       reads back either the old or the new word. A ring reset soon after the
+       update edge that took a command can also drop it before it starts, with
+       no effect.
    * - Ring command while busy
      - Refused (``refused`` = 1). The command in progress continues.
 
@@ -454,15 +465,17 @@ Reset           Effect
 ``port_rst_n``  All frames in flight are dropped, and nothing more is sent for it. An egress
                 frame already started ends without ``tx_last``. ``rx_ready`` is low. Setup
                 words, keys and freshness commits already issued are kept, and a key load
-                continues.
+                continues. Memory BIST continues.
 ``core_rst_n``  All frames in flight are dropped. All setup words are cleared, which also
                 clears all key valid bits. A ring command in progress, a key load included,
                 is aborted, and BIST is aborted. An ingress frame that was open is discarded
                 through its ``rx_last`` word, and an egress frame that was open is closed with
                 the abort word (section 10.3). Keys and freshness values are not written, and
                 a channel can be used again only after a key load (section 5).
-``ring_rst_n``  The ring register and status are cleared, and a command in progress in the
-                core is aborted. Frames are not affected.
+``ring_rst_n``  The ring register is cleared, and ``busy``, ``refused``, ``last op`` and setup
+                read data read 0. The other status fields show the core's state from the
+                next status word on. A command in progress in the core is aborted. Frames
+                are not affected.
 ==============  ==============================================================================
 
 When a port reset overlaps a core reset, the port reset rules apply on both
@@ -512,13 +525,12 @@ as a header.
 If an egress frame was open when a core reset began, the chip closes it with
 the word 16'h09A5 and ``tx_last``, sent when ``tx_ready`` allows and before any
 other frame. The egress output stage learns of the reset through a two-flop
-synchronizer, so a frame whose first word was already queued can still start
-within two ``rx_clk`` cycles after ``core_rst_n`` falls. Such a frame counts
-as open at the reset and is closed at once by the abort word. The host
-recognizes the cut frame by this word and by the reset
-that it drove, and discards the frame. A port reset instead ends the open
-egress frame without ``tx_last``, and the first egress word after it is the
-header of a new frame.
+synchronizer. Words can still leave at the first three ``rx_clk`` rising edges
+after ``core_rst_n`` falls, among them the first word of a queued frame, and
+the abort word is then the next word sent. The host recognizes the cut frame
+by this word and by the reset that it drove, and discards the frame. A port
+reset instead ends the open egress frame without ``tx_last``, and the first
+egress word after it is the header of a new frame.
 
 
 11 Test pins

@@ -462,9 +462,10 @@ protect channel is a protect frame whose value was reserved at or above
 ---------------
 
 After a core reset, and at the end or abort of memory BIST, the context
-writes zero to all setup words, one a cycle. The ingress and the ring accept
-nothing until the clear has ended, so no frame can meet a stale setup word
-such as the all-ones pattern that BIST writes.
+writes zero to all setup words, one a cycle. ``rx_ready`` stays low and ring
+commands are refused until the clear has ended, and a frame taken meanwhile
+waits for its end, so no frame can meet a stale setup word such as the
+all-ones pattern that BIST writes.
 
 A core reset does not write ``u_fresh``. The clear leaves every key valid bit
 at 0, so each channel needs a key load before use, and the load sets its
