@@ -82,10 +82,10 @@ $(HANDOFF_DIR)/readback.log: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/doc/pads.rst script
 	$(HANDOFF_SCRIPT) readback --dir $(HANDOFF_DIR) --log $@
 
 # The manifest also lists every stage's database by checksum
-HANDOFF_STAGES   = floorplan scan pdn place cts grt route eco eco_hold eco_fix eco_metal
-HANDOFF_STAGE_DB = $(BUILD)/synth/aytos.v $(BUILD)/resynth/aytos.v \
+HANDOFF_STAGES   = floorplan scan pdn place cts grt route eco eco_hold eco_fix
+HANDOFF_STAGE_DB = $(BUILD)/synth/aytos.v \
                    $(foreach stage,$(HANDOFF_STAGES),$(BUILD)/$(stage)/aytos.odb) \
-                   $(BUILD)/eco_fix/aytos.def $(BUILD)/eco_metal/aytos.def
+                   $(BUILD)/eco_fix/aytos.def
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/readback.log $(HANDOFF_DIR)/doc/tables.txt
 	$(HANDOFF_SCRIPT) manifest --dir $(HANDOFF_DIR) --db $(HANDOFF_DB) --gds $(HANDOFF_GDS) \

@@ -79,4 +79,10 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 place_io_terminals */pad
+
+# Signal port terminals on Metal5, the top signal routing layer
+source flow/port_terminals.tcl
+set port_terminals [move_port_terminals $block Metal5]
+puts "port terminals on their pad pin's Metal5 rectangle: [llength $port_terminals]"
+puts [join $port_terminals "\n"]
 remove_io_rows

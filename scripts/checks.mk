@@ -4,7 +4,7 @@
 
 FINAL_DB       ?= $(BUILD)/$(FINAL_STAGE)/aytos.odb
 FINAL_GDS      ?= $(BUILD)/gds/aytos.gds
-IR_DIR         ?= build/signoff/aytos_eco/ir
+IR_DIR         ?= build/signoff/aytos/ir
 KLAYOUT_PYTHON ?= python3
 TECH_LEF        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CHECKS_OUT      = $(BUILD)/checks

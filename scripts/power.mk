@@ -6,15 +6,13 @@ POWER_BUILD   ?= build/power
 POWER_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_DB      ?= $(BUILD)/$(FINAL_STAGE)/aytos.odb
 POWER_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/aytos.v
-POWER_SPEF    ?= build/signoff/aytos_eco/parasitics/typ_1p20V_25C.spef
+POWER_SPEF    ?= build/signoff/aytos/parasitics/typ_1p20V_25C.spef
 POWER_LIMIT   ?= 15
 POWER_COVER   ?= 90
 POWER_SCOPE   := TOP/aytos_tb/dut
 
-# The final layout is the metal-only change, so its workload runs on the
-# change's patched copy of the RTL and bench (make eco-src)
-POWER_RTL     ?= $(ECO_RTL)
-POWER_BENCH   ?= $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+POWER_RTL     ?= $(RTL)
+POWER_BENCH   ?= $(BENCH_FILES)
 SRAM_MODELS   := $(addprefix $(POWER_KIT)/sg13g2_sram/verilog/, \
                      RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
                      RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -42,10 +40,10 @@ $(POWER_BUILD)/models/pads.v: $(POWER_BUILD)/models/cells.v
 # Workload windows from the RTL
 # -----------------------------------------------------------------------------
 # The runs are built again when the content of their sources changes
-$(POWER_BUILD)/stamps/rtl_bench: FORCE | $(ECO_SRC)/design.json
+$(POWER_BUILD)/stamps/rtl_bench: FORCE
 	@$(STAMP) $@ $(POWER_RTL) $(POWER_BENCH) <(echo $(POWER_RTL) $(POWER_BENCH))
 
-$(POWER_BUILD)/stamps/gate_sim: FORCE | $(ECO_SRC)/design.json $(POWER_NETLIST)
+$(POWER_BUILD)/stamps/gate_sim: FORCE | $(POWER_NETLIST)
 	@$(STAMP) $@ $(POWER_NETLIST) $(POWER_BENCH) tests/power/aytos_power_main.cpp \
 	    <(echo $(POWER_NETLIST) $(POWER_BENCH))
 

@@ -1,10 +1,9 @@
 # ==============================================================================
-# aytos.common.toml : sign-off settings that both configurations share
+# aytos.common.toml : sign-off settings of the Aytos-CSE chip
 # ==============================================================================
-# Included by signoff/aytos.toml (release 1.2's layout, against rtl/) and
-# signoff/aytos_eco.toml (the metal-only change of release 1.4 on it,
-# against the patched copy of the RTL). Each of them names its own design,
-# files, faults and, for the change, its [frozen] table and goals.
+# Included by signoff/aytos.toml, which names the design, files and faults.
+# signoff/aytos_eco.toml, release 1.4's configuration, includes it too; that
+# configuration and the build it judges belong to commit 51c68ca.
 
 # ------------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells
@@ -142,8 +141,8 @@ reason = "scan chains are stitched in the layout flow, and the inferred clock ga
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_context.key_load_aborted_q", "u_core.u_context.ready_q", "u_core.u_fbuf.free_gray_q",
-          "u_core.u_fbuf.u_desc_fifo.rd_gray_q", "u_core.u_fbuf.u_desc_fifo.wr_gray_q", "u_core.u_ingress.u_fifo.rd_gray_q",
-          "u_core.u_ingress.u_fifo.wr_gray_q", "u_core.u_mbist.fail_q", "u_core.u_mbist.pass_q",
+          "u_core.u_fbuf.u_desc_fifo.rd_bin_q[2]", "u_core.u_fbuf.u_desc_fifo.rd_gray_q",
+          "u_core.u_fbuf.u_desc_fifo.wr_gray_q", "u_core.u_ingress.u_fifo.rd_gray_q", "u_core.u_ingress.u_fifo.wr_gray_q", "u_core.u_mbist.fail_q", "u_core.u_mbist.pass_q",
           "u_core.u_mbist.running_q", "u_core.u_ring.request_q", "u_core.u_ring.u_core_side.acknowledge_q",
           "u_core.u_ring.u_core_side.bist_done_q"]
 reason = "Gray-coded FIFO pointers (the top bit of a descriptor pointer is shared with its binary count), the ring request and acknowledge toggles and single-register status levels"
@@ -203,10 +202,15 @@ reason = "port B read data reaches the BIST compare, whose enable is low outside
 
 [[crossing]]
 scheme = "static"
-from   = ["u_core.u_egress.rd_addr_q", "u_core.u_egress.meta_valid_q[0]", "u_core.u_fbuf0.b_rdata",
-          "u_core.u_fbuf1.b_rdata", "u_core.u_dp_rst_sync_p.stage2_q"]
+from   = ["u_core.u_egress.rd_addr_q", "u_core.u_egress.meta_valid_q[0]"]
 modes  = ["mbist"]
-reason = "egress reads of port B, idle while BIST runs port B on core_clk: BIST is refused unless no frame is in flight and rx_ready is low"
+reason = "egress read request and address into port B, which runs on core_clk while BIST runs: BIST is refused unless no frame is in flight and rx_ready is low, the request register is then 0 and a datapath reset clears it to 0, and the address register loads only with a request"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_fbuf0.b_rdata", "u_core.u_fbuf1.b_rdata"]
+modes  = ["mbist"]
+reason = "port B read data, which BIST reads on core_clk, into the egress on rx_clk: the egress stores read data only at the end of its own read pipeline (meta_valid_q[3]), which is 0 while BIST runs and which a datapath reset clears (BIST is refused unless no frame is in flight and rx_ready is low)"
 
 # ------------------------------------------------------------------------------
 # Coverage exclusions

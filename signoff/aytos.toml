@@ -1,25 +1,24 @@
 # ==============================================================================
-# aytos.toml : sign-off configuration for release 1.2 of the Aytos-CSE chip
+# aytos.toml : sign-off configuration of the Aytos-CSE chip
 # ==============================================================================
-# The frozen design: release 1.2's layout (eco_fix), judged against the RTL
-# and bench in rtl/ and tb/. The metal-only change on it (release 1.4) has
-# its own configuration, signoff/aytos_eco.toml.
+# The final layout (eco_fix) and its merged GDS, judged against the RTL and
+# bench in rtl/ and tb/.
 
 include = ["signoff/aytos.limits.toml", "signoff/aytos.sources.toml", "signoff/aytos.common.toml"]
 design  = "design.json"
 
-# The build and the layout stage that are judged: release 1.2's routed chip
-# for sign-off, an earlier stage or another build for a trial of single
+# The build and the layout stage that are judged: the final layout for
+# sign-off, an earlier stage or another build for a trial of single
 # checks (signoff run ... -D stage=cts)
 [vars]
 build = "build/aytos"
 stage = "eco_fix"
 
-# The GDS of release 1.2's layout (make base-gds)
+# The merged GDS of the final layout (make gds)
 [files]
 synth = "$build/synth/aytos.v"
 odb   = "$build/$stage/aytos.odb"
-gds   = "$build/gds_base/aytos.gds"
+gds   = "$build/gds/aytos.gds"
 
 # ------------------------------------------------------------------------------
 # Project faults
