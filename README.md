@@ -108,60 +108,35 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests; `signoff run signoff/aytos.toml
---only lock,design,bench,faults` on release 1.2's RTL and bench;
-`make eco-src` and `signoff run signoff/aytos_eco.toml --only
-lock,design,bench,coverage,mutants,faults` on the patched copy of the
-change (coverage must reach 90% of lines and branches; each exclusion in
+--only lock,design,bench,coverage,mutants,faults` on `rtl/` and `tb/`
+(coverage must reach 90% of lines and branches; each exclusion in
 `signoff/aytos.common.toml` has its reason); the flow through placement
-with scan stitching and spare groups (each stage held to release 1.2's
-base by sha256); the project's floorplan, clock-gating and root-gate
-checks and the GDS shape comparison's fault case (each with a planted
-fault that it must catch); and `signoff run --early` on the placed
-database. It took 11.4 minutes in a clean clone with an empty HOME at
-commit 4f9601c, beside run 25's GDS and hand-off (11.4 minutes at 3665952
-beside a sign-off run; 11.2 at c3f5844 before the change's configuration,
-9.4 at a34f7cc).
-
-The frozen design is release 1.2's: `rtl/`, `tb/`, the constraints and
-`flow/synth.tcl` are release 1.2's text (commit f9dad2f), and make rebuilds
-release 1.2's layout from them. The metal-only change of release 1.4 is
-kept apart from it. `eco/rtl.patch` sets status bits 19:16 to 1 and
-`eco/bench.patch` makes the bench expect 1; `make eco-src` applies both to
-a copy under `build/aytos/eco_src` with a design description of its own
-(`scripts/eco_src.py`), and the change's synthesis `resynth` reads that
-copy. `signoff/aytos.toml` judges release 1.2's layout (`eco_fix`, with its
-own GDS) against `rtl/`; `signoff/aytos_eco.toml` judges the change
-(`eco_metal`) against the copy, with its own `[frozen]` table, goals and
-fault cases, one of which shows that the patched bench fails on the
-unpatched RTL. Both include the locked limits and
-`signoff/aytos.common.toml`.
+with scan stitching and spare groups; the project's floorplan,
+clock-gating and root-gate checks (each with a planted fault that it must
+catch); and `signoff run --early` on the placed database. CI_TIME_TBD
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
-floorplan, scan, grid, placement, clock trees, global and detailed routing
-with antenna repair, and the three ECO stages against sign-off's own
-parasitics (`flow/eco.tcl` for timing; `flow/eco_hold.tcl` for clock-pin
-slew, slew and capacitance, the test modes and the egress outputs, and
-once more as `eco_fix` for slew, capacitance and hold in every mode on the
-finished layout), which give release 1.2's layout. Then, side by side:
-the GDS of that layout and `signoff run signoff/aytos.toml` on it into
-`build/signoff/aytos`; the change's stage `eco_metal`
-(`flow/eco_metal.tcl`, `doc/integration.rst` section 6.1), its merged GDS
-(`flow/gds.py`, `flow/fill.py`), and `signoff run signoff/aytos_eco.toml`
-into `build/signoff/aytos_eco` and with `--release` into
-`build/signoff/aytos_eco_release`, the release run only once release
-1.2's has ended, so that no more than two runs share the memory
-(`SIGNOFF_JOBS` threads each, default 4; each run's status and times in
-`build/aytos/signoff_status`). It then
-checks that `runs/signoff.csv` holds each recorded run's own figures
-(`scripts/record_check.py`), builds the hand-off views of the change with
-`make handoff` (merged GDS, abstract LEF, Liberty per corner, netlist with
-and without supplies, sign-off's SPEF per corner, SDC per mode, each read
-back by the tool that uses it, listed with sha256 in
-`build/aytos/handoff/manifest.txt` together with every stage database),
-and runs the project's own checks, each with the planted fault that it
-must catch. It fails if any of them fails, or if a sign-off run does not
-end with status 0. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv` from the two plain runs:
+floorplan (with each signal port's pin on its pad pin's Metal5 rectangle,
+`flow/port_terminals.tcl`), scan, grid, placement, clock trees, global and
+detailed routing with antenna repair, and the three ECO stages against
+sign-off's own parasitics (`flow/eco.tcl` for timing; `flow/eco_hold.tcl`
+for clock-pin slew, slew and capacitance, the test modes and the egress
+outputs, and once more as `eco_fix` for slew, capacitance and hold in every
+mode on the finished layout). It then makes the merged GDS (`flow/gds.py`,
+`flow/fill.py`) and runs `signoff run signoff/aytos.toml` into
+`build/signoff/aytos` and, side by side, with `--release` into
+`build/signoff/aytos_release` (`SIGNOFF_JOBS` threads each, default 4;
+each run's status and times in `build/aytos/signoff_status`). It then
+checks that `runs/signoff.csv` holds the recorded run's own figures
+(`scripts/record_check.py`), builds the hand-off views with `make handoff`
+(merged GDS, abstract LEF, Liberty per corner, netlist with and without
+supplies, sign-off's SPEF per corner, SDC per mode, each read back by the
+tool that uses it, listed with sha256 in `build/aytos/handoff/manifest.txt`
+together with every stage database), and runs the project's own checks,
+each with the planted fault that it must catch. It fails if any of them
+fails, or if a sign-off run does not end with status 0. `make signoff
+SIGNOFF_FLAGS=--record` also renews the rows of `aytos` in
+`runs/signoff.csv` from the plain run:
 
 | Check | Target | Script |
 |---|---|---|
@@ -179,50 +154,42 @@ end with status 0. `make signoff SIGNOFF_FLAGS=--record` also renews
 | `pad-current` | each supply pad's current at full load from a circuit solve of the grid, every pad carrying current and the sources balancing the sinks | `scripts/pad_current.tcl`, `.py` |
 | `check-antenna-strict` | the kit's antenna deck with a diode counted only from the layer that joins it, ratio at most 220 | `scripts/check_antenna_strict.py` |
 | `check-handoff-fault` | the hand-off read-back fails on a cut Liberty, a fast view with slow delays, an old netlist and an abstract signal pin above Metal5, and the manifest on a missing stage database | `scripts/handoff.py` |
-| `check-gds-shapes-fault` | the shape comparison of two GDS files (`eco-gds-compare`) fails on a label that names another port and on a moved Metal1 shape | `scripts/gds_shapes_compare.py` |
-| `eco-paths` | a report, not a check: worst setup and hold through each net of the metal-only change in every mode and corner, on sign-off's parasitics; fails only if it cannot run | `scripts/eco_paths.tcl` |
 
 Other targets: one per stage (`synth`, `floorplan`, `scan`, `pdn`, `place`,
-`cts`, `grt`, `route`, `eco`, `eco_hold`, `eco_fix`, `eco_metal`, `gds`),
-each rerun when the content of its inputs changes; `eco-src`,
-`eco-src-unpatched-rtl` (the copy with the bench patch alone, for the
-fault case) and `resynth`; `signoff-base`, `signoff-eco` and
-`signoff-release` (one sign-off run each); `base-gds` (the GDS of the
-`eco_fix` base) and `base-gds-compare RELEASE_GDS=...` (that GDS against
-a released one, record by record with the header dates aside,
-`scripts/gds_compare.py`); `eco-gds-compare RELEASE_GDS=...` (the change's
-GDS against release 1.3's, shape by shape, allowing only the port pins and
-labels moved unchanged from TopMetal2 to Metal5,
-`scripts/gds_shapes_compare.py`); `handoff`; `doc-tables` (the generated
-tables of `doc/integration.rst` and `doc/test.rst`); `doc-pad-current` (the
-pad current table); `pad-supplies` (writes `signoff/aytos.sources.toml`,
-the IR feed points at the supply pads); `gds-density`; `gds-picture`;
-`picture`; `idle-breakdown` and `utilization-breakdown` (reports for the
-run records); `model` (the Murphi models, outside CI) and `model-fault`;
-`release-base-sums` (writes `flow/release_base.sha256`, release 1.2's base
-files by sha256, from release 1.3's manifest). `THREADS` sets the thread
-count (default 8). Each base stage, from synthesis to `eco_fix`, checks its
-output against release 1.2's by sha256 (`flow/base_check.sh`) and fails on
-a difference; `BASE_CHECK=0` turns the check off for a layout that is not
-release 1.2's base. Runs repeat exactly at a fixed count except the
-placement stage, which make runs again, up to `PLACE_TRIES` (8) times,
-until its database is release 1.2's (runs 20 to 22 record).
+`cts`, `grt`, `route`, `eco`, `eco_hold`, `eco_fix`, `gds`), each rerun
+when the content of its inputs changes; `signoff-plain` and
+`signoff-release` (one sign-off run each); `handoff`; `doc-tables` (the
+generated tables of `doc/integration.rst` and `doc/test.rst`, which the
+hand-off compares with the committed ones); `doc-pad-current` (the pad
+current table); `pad-supplies` (writes `signoff/aytos.sources.toml`, the IR
+feed points at the supply pads); `gds-density`; `gds-picture`; `picture`;
+`idle-breakdown` and `utilization-breakdown` (reports for the run
+records); `model` (the Murphi models, outside CI) and `model-fault`.
+`THREADS` sets the thread count (default 8).
+
+Release 1.4's metal-only change and the checks that held its base to
+release 1.2's are kept in the tree but are no longer part of the build, CI
+or sign-off: `eco/rtl.patch`, `eco/bench.patch`, `scripts/eco_src.py`,
+`signoff/aytos_eco.toml`, `flow/eco_metal.tcl`, `scripts/eco_paths.tcl`,
+`flow/base_check.sh`, `flow/release_base.sha256`, `scripts/gds_compare.py`,
+`scripts/gds_shapes_compare.py` and `tests/cases/gds_shapes_fault.py`. They
+run with the Makefile of commit 51c68ca, at which `make signoff` builds
+release 1.4.
 
 Open items
 ----------
 
-`signoff/pending` lists one row, for release 1.2's layout only
-(`aytos:routing:top_layer`, its 58 port pins on TopMetal2, which release
-1.4 moves to Metal5); the change's configuration `aytos_eco` has none.
+`signoff/pending` has no row, so nothing is open in sign-off.
 
 - **Placement is not repeatable.** At eight threads the placement stage's
   database changed from run to run in the repeats of the runs 20 to 22
   record (four buffers and their nets with other object ids, and a
   different detailed route after them); in one thread it followed the
-  process's environment. Make repeats the stage until its database is
-  release 1.2's, which serves this base only: a new base would be one of
-  the databases that the tool can give, and its record would have to keep
-  that database. The cause inside the tool was not found.
+  process's environment. Make runs the stage once, so a rebuild from the
+  same commit can give another placement and so another layout than the
+  recorded one, which sign-off then judges afresh. The run record keeps
+  every stage database of the signed-off build by sha256 in its manifest.
+  The cause inside the tool was not found.
 - **Key SRAM pin buffers are not held.** The placement stage means to keep
   the 860 buffers that it puts at key SRAM pins from later repair
   (`set_dont_touch` in `flow/place.tcl`), but `insert_buffer` appends a
