@@ -113,7 +113,9 @@ It runs the reference model's tests; `signoff run signoff/aytos.toml
 `signoff/aytos.common.toml` has its reason); the flow through placement
 with scan stitching and spare groups; the project's floorplan,
 clock-gating and root-gate checks (each with a planted fault that it must
-catch); and `signoff run --early` on the placed database. CI_TIME_TBD
+catch); and `signoff run --early` on the placed database. It took 11.5
+minutes in a clean clone with an empty HOME at commit 8b3359f, beside a
+layout run.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis,
 floorplan (with each signal port's pin on its pad pin's Metal5 rectangle,
