@@ -326,15 +326,13 @@ Bits     Name                Meaning
 A core reset clears ``bist_done``, ``bist_pass`` and ``bist_fail``, and a
 refused BIST_START leaves them unchanged.
 
-The layout revision tells parts that share a base layer set apart: release
-1.3 is release 1.2's base layers with one metal-only change, which sets the
-field to 1, and software that must know which part it drives reads the field
-with the marker from the second transfer after a ring reset on. The field
-reads the same in every status word. A later metal-only change on the same
-base sets it to the next value, 2 to 15, by moving the next-state logic of
-the bits that change to spare gates. Release 1.2's RTL reads 0, and each
-metal-only change gives its value in a patch to that RTL (``eco/rtl.patch``
-for the value 1, the ``LAYOUT_REVISION`` constant of ``aytos_ring``).
+The layout revision tells parts apart that software must drive
+differently. Release 1.2 parts read 0, and parts from release 1.3 on read 1.
+Software that must know which part it drives reads the field with the
+marker from the second transfer after a ring reset on. The field reads the
+same in every status word. A later metal-only change sets it to the next
+value, 2 to 15, by moving the next-state logic of the bits that change to
+spare gates.
 
 7.4 Command rules
 -----------------

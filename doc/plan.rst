@@ -209,7 +209,12 @@ Net                Pins                         Clock         Logic held
 The AES takes ``frame_flush`` from ``dp_rst_n_c``. It drops frame jobs and
 keeps subkey jobs, so that a port reset does not cut a key load. Registers
 that drive SRAM enables take a synchronous reset inside the SRAM wrappers,
-because an asynchronous reset near a write edge could corrupt a row.
+because an asynchronous reset near a write edge could corrupt a row. The
+wrappers' BIST registers take ``core_rst_n_c``, so a port reset leaves a
+BIST run as it is. The frame buffer's port-B registers take no reset: each
+branch of their clock mux is stopped while its own reset is low
+(``dp_rst_n_p`` for ``rx_clk``, ``core_rst_n_c`` for ``core_clk``), so no
+edge could take one, and they load their idle inputs once the clock runs.
 
 3.3 Modes
 ---------
@@ -760,40 +765,17 @@ whose pins changed or whose cells moved, makes the guides again, routes
 incrementally, repairs antennas with diodes in place of fillers and fills
 again.
 
-8.8 Metal-only change
----------------------
+8.8 Port pins and layout revision
+---------------------------------
 
-Release 1.4 is release 1.2's layout with one change in metal: the layout
-revision field of the status word reads 1 instead of 0, so that the gateway
-software can tell a changed part from a release 1.2 part, and each signal
-port's pin lies on Metal5, the top layer of the signal routing. Status bits
-19:16 are bits of the ring shift register that load a constant at an update
-edge. In release 1.2 the next state of bit 16 is ``~ring_upd & bit 15``, one
-``sg13g2_nor2b_1``. The change takes a ``sg13g2_nor2_2`` and an
-``sg13g2_inv_2`` of the spare group nearest the register and gives the bit
-``ring_upd | bit 15``. Bits 17 to 19 keep their logic. Release 1.3 made the
-same field change with the RTL held in ``rtl/``; release 1.4 makes it in
-the form below.
-
-The frozen design is release 1.2's: ``rtl/``, ``tb/``, the constraints and
-the synthesis script are release 1.2's, and make rebuilds release 1.2's
-layout through ``eco_fix`` unchanged. Each base stage checks its output
-against release 1.2's by sha256, and the placement stage, whose database the
-tool does not repeat exactly, is run again until it matches (runs 20 to 22
-record). The change to the RTL and the bench is a patch in ``eco/``, which
-make applies to a copy under the build folder. ``flow/eco_metal.tcl`` then
-finds the register, its present logic and the spare gates by query, cuts
-the spare inputs from their tie nets, moves the register's D input to the
-spare logic and routes only the changed nets again, and moves each signal
-port's pin from the TopMetal2 rectangle of its pad pin to the pin's Metal5
-rectangle at the same place. No cell is added, removed, moved or resized,
-and the base layers, the pad ring, the grid on TopMetal1 and TopMetal2 and
-the seal ring stay as they are. The change has its own sign-off
-configuration, ``signoff/aytos_eco.toml``, with the same limits: its
-``frozen`` check compares the changed layout with the ``eco_fix`` database,
-its goals bound the cells changed and the nets routed again, and its
-``equiv`` and ``rtl`` checks compare it with the patched RTL.
-``signoff/aytos.toml`` judges release 1.2's layout against ``rtl/``.
+Each pad cell's pad pin has one 70 x 3 um rectangle on each of Metal2 to
+TopMetal2, and ``place_io_terminals`` makes each signal port's pin on the
+top one. The floorplan moves every signal port's pin to the pad pin's Metal5
+rectangle at the same place (``flow/port_terminals.tcl``), so the signal
+routing, ports included, ends on Metal5. The layout revision field of the
+status word (bits 19:16) is the ``LAYOUT_REVISION`` constant of
+``aytos_ring`` and reads 1. A later metal-only change sets the next value by
+moving the next-state logic of the bits that change to spare gates.
 
 9 Sign-off
 ==========

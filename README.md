@@ -196,10 +196,8 @@ Open items
   the 860 buffers that it puts at key SRAM pins from later repair
   (`set_dont_touch` in `flow/place.tcl`), but `insert_buffer` appends a
   number to each name, so the command finds no cell (860 `STA-0349`
-  warnings in the stage log). All 860 are still `sg13g2_buf_4` at their
-  places in release 1.3's final DEF (run 19), so no repair took one out. A
-  fix changes the placement stage and so the base, and is left for a new
-  base.
+  warnings in the stage log of run 27). Whether a later repair took one
+  out is not checked on run 27's layout.
 
 - **Antennas on the output pads' inputs.** Sign-off's `antenna` check
   notes that it did not check the inputs (`c2p`) of the 25
@@ -208,11 +206,10 @@ Open items
   on a bare `sg13g2_IOPadOut30mA` from the kit's GDS with a Metal2 plate of
   74,200 um2 drawn onto `c2p` it gives no marker, where a 600 um wire on an
   SRAM input is caught (a probe, not kept in the repository). The 25 nets
-  are therefore unchecked for antennas. They are routed on Metal2 to Metal5
-  from 61 um to 1,776 um long (the forwarded `tx_clk` net
-  `clknet_leaf_12_rx_clk_core`; the next are 1,543 and 1,464 um), measured
-  on release 1.2's DEF. Diodes on them would change the base layers, so a
-  metal-only change cannot add them.
+  are therefore unchecked for antennas. On release 1.2's DEF they were
+  routed on Metal2 to Metal5 from 61 um to 1,776 um long (the forwarded
+  `tx_clk` net; the next were 1,543 and 1,464 um). Their lengths on run
+  27's layout were not measured, and no diode was added for them.
 - **Slew and clock slew rest on the ECO stage.** The clock-pin slew and
   electrical misses of the routed stage (nets that detour round the west
   macro column, which the placement and clock-tree estimates cross in a
