@@ -14,7 +14,9 @@ found by the Murphi models of the ordering rules, and row R23 came from the
 reset runs of the testbench. Rows R24 to R29 came from the layout runs and
 the sign-off checks of the first full pass, and rows R30 to R43 from the
 closure of its misses. Row R44 comes from the metal-only change of
-release 1.3. The plan was fixed as each row states, and the Aytos-CSE
+release 1.3, rows R45 and R46 from release 1.4, and rows R47 to R49 from
+bench checks and a crossing review of release 1.4's RTL and sign-off
+configuration, which release 1.5 mends. The plan was fixed as each row states, and the Aytos-CSE
 specification and interface specification describe the fixed design.
 
 
@@ -465,7 +467,8 @@ that does not exist yet is marked (planned).
      - minor
      - A 4-bit layout revision field in status bits 19:16 reads 0 on
        release 1.2 parts and 1 on parts of the metal-only change
-       (release 1.3).
+       (releases 1.3 and 1.4). Release 1.5 keeps 1, which the bench
+       expects, so it cannot be told from those by the field.
      - ``+test=commands`` (status read after a ring reset and after each
        command kind), run 19 (the metal-only change, signoff ``equiv``,
        ``rtl`` and ``gatesim``)
@@ -477,14 +480,14 @@ that does not exist yet is marked (planned).
        ``place_io_terminals`` takes the pin's highest layer. The row was
        listed as a fault of the sign-off command, which it is not.
      - minor
-     - The metal-only stage ``eco_metal`` puts each signal port's terminal
-       on its pad pin's Metal5 rectangle at the same place, found from the
-       pad master's pin geometry; no drawn shape changes. Release 1.2's
-       layout keeps the miss as a listed row of ``signoff/aytos.toml``.
-     - run 24 (trial of the change on run 23's build: signoff
-       ``routing``, ``drc``, ``lvs`` and ``antenna``, GDS compared with
-       run 19's); runs 25 and 26 (release 1.4's clean builds: the same
-       checks in ``SIGNOFF PASS aytos_eco``, GDS compared with run 19's)
+     - Each signal port's terminal is put on its pad pin's Metal5
+       rectangle at the same place, found from the pad master's pin
+       geometry: in release 1.4 by the metal-only stage ``eco_metal``, and
+       from release 1.5 on by the floorplan (``flow/port_terminals.tcl``).
+     - runs 24 to 26 (release 1.4: signoff ``routing``, ``drc``, ``lvs``
+       and ``antenna`` in ``SIGNOFF PASS aytos_eco``, GDS compared with run
+       19's); run 27 (release 1.5: ``routing`` 6 of 6 with ``top_layer``,
+       the hand-off read-back's abstract pins on Metal5)
    * - R46
      - The metal-only change of release 1.3 kept its RTL in ``rtl/``, with
        the base synthesis setting the layout revision parameter back to 0,
@@ -492,14 +495,54 @@ that does not exist yet is marked (planned).
        design's sources then were not release 1.2's, and the change had no
        configuration and targets of its own.
      - minor
-     - ``rtl/``, ``tb/`` and ``flow/synth.tcl`` are release 1.2's again. The
-       change is ``eco/rtl.patch`` and ``eco/bench.patch``, which make
-       applies to a copy under the build folder, and
-       ``signoff/aytos_eco.toml`` judges it with its own ``[frozen]`` table
-       and goals; ``signoff/aytos.toml`` judges release 1.2's layout.
-     - runs 24, 25 and 26 (``frozen`` and ``goals`` of ``aytos_eco``); sign-off
-       fault case ``unpatched_rtl`` (the patched bench fails on the
-       unpatched RTL)
+     - Release 1.4 kept ``rtl/``, ``tb/`` and ``flow/synth.tcl`` as
+       release 1.2's, with the change in ``eco/rtl.patch`` and
+       ``eco/bench.patch`` judged by ``signoff/aytos_eco.toml`` and its own
+       ``[frozen]`` table and goals (kept in the tree, run with the
+       Makefile of commit 51c68ca). Release 1.5 is a new layout: the
+       patches are folded into ``rtl/`` and ``tb/``, and
+       ``signoff/aytos.toml`` alone judges it.
+     - runs 24, 25 and 26 (``frozen`` and ``goals`` of ``aytos_eco``); run
+       27 (``equiv`` and ``rtl`` 6 of 6 against ``rtl/``)
+   * - R47
+     - A protect frame rejected DISABLED, NOKEY, SERVICE or FRESH reserved
+       no freshness value, yet showed W4 and W5 as zero on egress: the
+       parser took the context's reply FV for every whole header on a
+       protect channel, and the context answers a reply that reserved
+       nothing with 0. Interface specification, section 3.4, asks for the
+       received W4 and W5.
+     - serious
+     - The parser takes the reply FV only when the reply reserved a value
+       (status OK), and the received W4 and W5 otherwise; the reference
+       model and the bench model carry the same rule (commit eeccf9f).
+     - ``+test=errors`` (a rejected protect frame of each kind, W4 and W5
+       against the model); run 27 ``bench`` and ``gatesim``
+   * - R48
+     - ``port_rst_n`` pulsed for 80 ns while memory BIST ran made BIST
+       report a fail on good memories: the frame buffer wrappers' BIST-side
+       registers and the ``core_clk`` branch of their port-B clock
+       multiplexer sat on the datapath reset, while the BIST controller
+       marched on under the core reset alone.
+     - serious
+     - The BIST side of the wrappers and the multiplexer branch that BIST
+       uses are on the core reset (commit eeccf9f); a port reset leaves BIST
+       running, as interface specification, section 10.1, has it.
+     - ``+test=bist`` (a port reset two status transfers after BIST_START,
+       BIST must pass); run 27 ``gatesim`` on the final netlist
+   * - R49
+     - The sign-off configuration declared the ``rx_clk`` datapath reset
+       static in mode ``mbist`` with the reason that port B is idle while
+       BIST runs, which does not hold for a reset that the host may assert
+       at any time. The crossing check therefore never judged the path by
+       which R48's fault acts.
+     - minor
+     - The ``mbist`` static entries list only the egress read request and
+       address and the port-B read data, each with a reason true of the
+       mended RTL; every other ``rx_clk`` path into the frame buffer's
+       ``core_clk`` side is judged.
+     - run 27 ``crossings`` 15 of 15 (``unlisted/mbist``: 0); the same
+       configuration on a placement of release 1.4's RTL finds 8 unlisted
+       crossings from that reset (run 27 record, section 2)
 
 3 Checked and found sound
 =========================

@@ -2,105 +2,86 @@
 Aytos-CSE release notes
 =======================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
-Release 1.4 of Aytos-CSE is release 1.3's silicon with its port pins on
-Metal5, with the change kept in the project's ECO form. It is **signed off
-and declared**: one ``make signoff`` from an empty build folder in run 26
-(commit 0a162b9) built it, judged it and made its hand-off package, and
-passed from end to end::
+Release 1.5 of Aytos-CSE is a new layout of the mended RTL. It is
+**signed off**, with one project target missed: one ``make signoff``
+from a clean checkout at commit 45af03a and an empty build folder (run 27)
+built the layout from synthesis to the merged GDS and judged it, and a
+second ``make signoff`` in the same clone at commit 900c288, which commits
+the layout's generated tables and recorded figures and built no stage
+again, judged it once more and made its hand-off package::
 
-    SIGNOFF PASS aytos_eco: 31 passed
-    SIGNOFF PASS aytos_eco: 32 passed   (--release)
+    SIGNOFF PASS aytos: 30 passed
+    SIGNOFF PASS aytos: 30 passed   (--release)
 
-Run 25 (commit 7ccf03e) gave the same verdicts and the same databases, but
-make built the GDS again after sign-off had judged it, and the hand-off
-failed its own check; commit 4f9601c fixed the stage stamps that let it,
-and run 26 is the clean build at the fixed commit.
+The hand-off read back (``HANDOFF PASS``, ``TABLES PASS``) and every
+project check passed and caught its planted faults except
+``check-utilization``: the layout is at 55.03% against the project's band
+of 51 to 55% round the specification's 53% (section 4), and ``make
+signoff`` ends with status 1 on that check alone.
 
-It is release 1.2's layout with one metal-only change, as release 1.3 was.
-The layout revision field of the ring status word (bits 19:16) reads 1, as
-on release 1.3 parts, where release 1.2 parts read 0 (interface
-specification, section 7.3). No drawn shape differs from release 1.3's, so
-the field keeps release 1.3's value. What is new is the form of the change
-and the layer of the port pins:
+What is new against release 1.4:
 
-- The frozen design is release 1.2's: ``rtl/``, ``tb/``, the constraints
-  and ``flow/synth.tcl`` are release 1.2's text, and make rebuilds release
-  1.2's layout from them, held at every stage to release 1.2's files by
-  sha256. The RTL change (``eco/rtl.patch``) and the bench's expectation of
-  it (``eco/bench.patch``) are applied by make to a copy under the build
-  folder, which the change's synthesis, bench, coverage, mutants and
-  sign-off read.
-- The change is the stage ``eco_metal`` (``flow/eco_metal.tcl``) on release
-  1.2's ``eco_fix`` database. It takes a NOR gate and an inverter of the
-  spare group ``spare_7_6``, 103.3 um from the status register, moves the
-  register's D input to them, routes seven nets again on Metal1 to Metal4
-  and removes one. It then puts each of the 58 signal ports' pins on its
-  pad pin's Metal5 rectangle, at the same place as the TopMetal2 rectangle
-  that the pin had. No cell is added, removed, moved or resized.
-- The change has its own sign-off configuration, ``signoff/aytos_eco.toml``,
-  with the same limits, a ``[frozen]`` table against release 1.2's
-  ``eco_fix`` database and its own goals. ``frozen`` reports
-  ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
-  nets_rerouted=8``, with the base layers, placement, ports, pin order,
-  outline, clock tree and the layers from TopVia1 up unchanged, and the 58
-  port pins excepted by port name, each the same rectangle on Metal5.
-
-The merged GDS differs from release 1.3's only in the ports' own shapes in
-the top cell: each pin's drawn box, pin box and label, moved unchanged from
-TopMetal2 to Metal5 (348 shapes). The pad cells draw the same rectangle on
-both layers, so the merged drawing round every pin is the same (16,240.0
-um\ :sup:`2` on each layer in both files): no mask changes, and the package
-team's bond openings and pad positions are release 1.3's
-(``make eco-gds-compare``, runs 25 and 26 records).
-
-Release 1.2's layout, judged by ``signoff/aytos.toml`` in the same run,
-stays ``SIGNOFF OPEN`` on its one listed row, its port pins on TopMetal2
-(section 4).
+- Two mends in ``rtl/`` (commit eeccf9f). A protect frame rejected before
+  it reserved a freshness value (DISABLED, NOKEY, SERVICE or FRESH) shows
+  its received W4 and W5 on egress, and one rejected after its reservation
+  (LENGTH or FORMAT) shows the reserved value (interface specification,
+  section 3.4). A port reset no longer touches memory BIST: the BIST side
+  of the frame buffer wrappers and the ``core_clk`` branch of their port-B
+  clock multiplexer are on the core reset (section 10.1), so BIST passes on
+  good memories with ``port_rst_n`` pulsed while it runs. The reference
+  model carries the same rules, and the bench checks both.
+- ``rtl/`` and ``tb/`` hold release 1.4's layout revision field and bench
+  expectation folded in, and the flow builds the layout from ``rtl/`` as it
+  stands and judges it with ``signoff/aytos.toml`` alone. The layout
+  revision field still reads 1 (section 4).
+- A new layout: every stage from synthesis on was run again, with each
+  signal port's pin on its pad pin's Metal5 rectangle from the floorplan
+  on. Die, pad ring, pad places and core outline are release 1.4's; the
+  placement, clock trees, routing and spare-cell places are new, so the
+  spare and scan-chain tables of the integration and test datasheets are
+  this layout's.
+- The crossing check judges the ``rx_clk`` datapath reset in ``mbist``:
+  the mode's static entries list only the egress read request and address
+  and the port-B read data, and ``crossings`` passes 15 of 15.
 
 Every view of the hand-off package was made by ``make`` from committed
 files on that build, and none is committed. The run record commits the
 package's manifest, which also lists every stage database by sha256
-(``runs/26_manifest.txt``).
-
-Release 1.3 was runs 19 and 23, release 1.2 was run 17, with run 18 the
-same build from an empty folder, release 1.1 was run 16 and release 1.0 was
-run 14 (section 5).
+(``runs/27_manifest.txt``).
 
 2 Contents
 ==========
 
 ``make handoff`` writes the package into the build's ``handoff`` folder.
-The files of the release are listed below with their sizes. The package's
-``manifest.txt`` also gives the stage (``eco_metal``), the commit and the
-sha256 of each, and the sha256 of every stage database; the run record
-commits it as ``runs/26_manifest.txt``. The SDC files and the scan tables
-are release 1.2's byte for byte. The abstract LEF differs from release
-1.3's only in the layer of the 58 signal pins (Metal5), and its read-back
-fails on a signal pin above Metal5.
+The files of the release are listed below with their sizes, from run 27's
+second invocation. The package's ``manifest.txt`` also gives the stage
+(``eco_fix``), the commit (900c288) and the sha256 of each, and the sha256
+of every stage database. The abstract LEF's signal pins are on Metal5, and
+its read-back fails on a signal pin above Metal5.
 
 ================================  ==============
 File                              Bytes
 ================================  ==============
-``aytos.gds``                     197,941,444
+``aytos.gds``                     198,364,162
 ``aytos.lef``                     23,571
-``aytos.v``                       11,739,838
-``aytos_pg.v``                    16,639,200
-``aytos_slow_1p08V_125C.lib``     44,746
-``aytos_typ_1p20V_25C.lib``       44,693
-``aytos_fast_1p32V_m40C.lib``     44,692
-``aytos_slow_1p08V_125C.spef``    60,056,309
-``aytos_typ_1p20V_25C.spef``      60,056,306
-``aytos_fast_1p32V_m40C.spef``    60,056,309
-``aytos_func.sdc``                18,659
+``aytos.v``                       11,789,041
+``aytos_pg.v``                    16,692,333
+``aytos_slow_1p08V_125C.lib``     44,724
+``aytos_typ_1p20V_25C.lib``       44,687
+``aytos_fast_1p32V_m40C.lib``     44,690
+``aytos_slow_1p08V_125C.spef``    60,569,188
+``aytos_typ_1p20V_25C.spef``      60,569,185
+``aytos_fast_1p32V_m40C.spef``    60,569,188
+``aytos_func.sdc``                18,586
 ``aytos_shift.sdc``               17,581
-``aytos_mbist.sdc``               18,663
-``aytos_scan_chains.txt``         300,995
-``aytos_scan_vectors.txt``        107,035
+``aytos_mbist.sdc``               18,590
+``aytos_scan_chains.txt``         300,931
+``aytos_scan_vectors.txt``        107,003
 ``readback.log``                  7,922
-``manifest.txt``                  4,429
+``manifest.txt``                  4,058
 ================================  ==============
 
 The views and their read-back are described in the Aytos-CSE integration
@@ -110,34 +91,32 @@ datasheet.
 3 Figures
 =========
 
-The main figures of the release build are given below, each from run 26
-(the change's sign-off, ``signoff/aytos_eco.toml``). They equal release
-1.3's (runs 19 and 23) and release 1.2's (run 17) to the digits given,
-except where the table says otherwise.
+The main figures of the release build are given below, each from run 27
+(``signoff/aytos.toml``; the two invocations gave the same figures).
 
 ======================================  ====================================
-Figure                                  Run 26
+Figure                                  Run 27
 ======================================  ====================================
-Worst setup slack, ``func``, slow       +0.287 ns
-Worst setup slack, ``shift``, slow      +3.775 ns
-Worst setup slack, ``mbist``, slow      +0.267 ns
-Worst hold slack, every mode            +0.068 ns (fast corner)
-Worst output hold, egress               +0.137 ns (fast corner)
-Clock-pin slew, typical corner          111.92 ps
+Worst setup slack, ``func``, slow       +0.334 ns
+Worst setup slack, ``shift``, slow      +3.364 ns
+Worst setup slack, ``mbist``, slow      +0.277 ns
+Worst hold slack, every mode            +0.066 ns (fast corner)
+Worst output hold, egress               +0.083 ns (fast corner)
+Clock-pin slew, typical corner          91.28 ps
 Die                                     2,580 x 2,606 um, 6,723,480 um\ :sup:`2`
 Core                                    1,819.20 x 1,818.18 um
-Utilization                             54.6%
-Cells at synthesis                      30,974 (base), 30,749 (``resynth``)
-Metal-only change (``frozen``)          0 cells added, removed, resized or
-                                        moved; 8 nets routed again
-Power, workload, typical corner         103.2 mW, of which pads 59.0 mW
-Idle over full load, standard cells     8.84% (3.885 of 43.973 mW)
-Static IR drop, VDD and VSS             0.250% and 0.170%
-Supply current density, worst           29.7% of the DC limit
-Spare groups, worst distance            121 groups, 150.1 um
-Scan chains                             3,052, 3,051, 1,198 and 326 flops
+Utilization                             55.03% (limit 55%, missed)
+Cells at synthesis                      30,750 (sign-off ``synth_cells``
+                                        30,724)
+Power, workload, typical corner         104.3 mW, of which pads 59.0 mW
+Idle over full load, standard cells     8.90% (4.010 of 45.081 mW)
+Static IR drop, VDD and VSS             0.200% and 0.185%
+Supply current density, worst           23.5% of the DC limit
+Spare groups, worst distance            121 groups, 148.9 um
+Scan chains                             3,051, 3,051, 1,198 and 326 flops
 Memory BIST                             passes on all eight SRAMs on the
-                                        final netlist
+                                        final netlist, also through a port
+                                        reset
 DRC markers, kit's decks                0
 LVS                                     25 of 25 items
 ======================================  ====================================
@@ -145,25 +124,23 @@ LVS                                     25 of 25 items
 4 Open items and known limitations
 ==================================
 
-Release 1.4's sign-off has no open row, and ``signoff/pending`` has no
-row for ``aytos_eco``. The one row of ``signoff/pending`` is release 1.2's
-layout's, which ``signoff/aytos.toml`` judges in the same run:
+``signoff/pending`` has no row, and sign-off has no open item.
 
-=============================  ==============================================================
-Row                            Figure and cause
-=============================  ==============================================================
-``aytos:routing:top_layer``    Release 1.2's layout (``eco_fix``) has its 58 signal port pins
-                               on TopMetal2, the top layer of each pad's pad pin, against the
-                               specification's signal routing on Metal1 to Metal5. No signal
-                               or clock wire or via lies above Metal5. Release 1.3 has the
-                               same pins. Release 1.4 puts them on Metal5 and meets the limit.
-=============================  ==============================================================
-
-Every project check of the release build passes, each catching its
-planted fault (``check-utilization`` at 54.6% against 51 to 55%).
-
-The items below were not checked or are known limitations.
-
+* **Utilization is 55.03%**, 0.03 points over the project's upper limit
+  and 2.0 points over the specification's 53%. The floorplan sizes a
+  square core from the synthesised cell area with a growth of 1.55; this
+  layout grew 1.657 times (1,021,594 um\ :sup:`2` of standard cells), with
+  more clock-tree and hold cells than release 1.4's layout on the same
+  core. A core of about 1,845 um square would give about 53.5% within the
+  die goal; a floorplan trial of it stopped in the pad straps of the power
+  grid (run 27 record, section 4). The layout is not padded or cut to meet
+  the figure.
+* The layout revision field of the status word reads 1, as on releases
+  1.3 and 1.4, so software cannot tell a release 1.5 part from those by it.
+* A rebuild from the same commit gives the same placement and global route
+  but another detailed route (run 28), since the order of two buffers in
+  the placement database differs from run to run. The manifest of run 27
+  holds every stage database of the release by sha256.
 * No ATPG pattern set exists. The scan chains are shown intact by a shift
   simulation and by the chain-integrity vectors on the final netlist.
 * The SRAM macros are black boxes to LVS and to the IR analysis, which sees
@@ -173,39 +150,36 @@ The items below were not checked or are known limitations.
   pad Liberty does not divide the pads' power between the supplies.
 * The Liberty views of the package model the ``func`` mode only, and are
   written from the kit's standard-cell Liberty, which reads timing worse
-  than the older copy that sign-off reads: the read-back of the views gives
-  ``func`` setup +0.067 ns at the slow corner and hold +0.050 ns at the fast
-  corner where sign-off reads +0.287 ns and +0.068 ns.
+  than the older copy that sign-off reads: the hand-off's read-back of the
+  netlist, SPEF and SDC gives ``func`` setup +0.114 ns at the slow corner
+  and hold +0.050 ns at the fast corner where sign-off reads +0.334 ns and
+  +0.066 ns (run 27).
 * The root-gate check judges the RTL only. On the final layout the
   idle-power check is what would show a root gate kept open.
 * The inputs of the 25 ``sg13g2_IOPadOut30mA`` output pads are unchecked
   for antennas. Sign-off's ``antenna`` check notes that it did not check
   them, for want of ``ANTENNAGATEAREA`` in the pad LEF, and the strict
-  antenna check on the merged GDS does not see them either: a Metal2 plate
-  of 74,200 um\ :sup:`2` drawn onto ``c2p`` of a bare pad from the kit's
-  GDS gives no marker, where a 600 um wire on an SRAM input is caught. The
-  nets run from 61 to 1,776 um on Metal2 to Metal5 (the forwarded
-  ``tx_clk`` is the longest). A diode on them would be a base-layer change.
-* The base is made again by make, but the tool's placement database is not
-  the same in every run: two clean builds (runs 20 and 21) made one in
-  which four buffers and their nets had other object ids, and their
-  detailed routing would then have differed from release 1.2's. Make holds
-  every base stage to release 1.2's files by sha256 and runs the placement
-  stage again until it matches (runs 20 to 22 record). Runs 23, 25 and 26, each
-  a clean ``make signoff`` through sign-off, hand-off and the project
-  checks, matched at every base stage, placement at its first try in runs 25
-  and 26.
+  antenna check on the merged GDS does not see them either. Their lengths
+  on this layout were not measured, and no diode was added for them.
 * The placement stage means to keep the 860 buffers that it puts at key
   SRAM pins from later repair by ``set_dont_touch``, which finds no cell,
   since ``insert_buffer`` appends a number to each name. All 860 are still
-  ``sg13g2_buf_4`` at their places in the final layout, whose base is
-  release 1.2's by sha256. A fix changes the placement stage and so the
-  base.
+  ``sg13g2_buf_4`` in run 27's final layout.
 * Eight mutants survive the bench (sign-off ``mutants``: 26 of 30 and 16 of
   20, above the limits of 85% and 70%); the README lists them.
 
 5 Earlier releases
 ==================
+
+Release 1.4 was run 26 (commit 0a162b9): release 1.2's layout with one
+metal-only change in the project's ECO form (``eco/``,
+``signoff/aytos_eco.toml``), which set the layout revision field to 1 and
+moved the 58 signal port pins from TopMetal2 to Metal5 with no mask
+change. It was signed off (``SIGNOFF PASS aytos_eco``, 31 passed, and 32
+with ``--release``), with utilization 54.6%, ``func`` setup +0.287 ns and
+hold +0.068 ns. Its RTL had the two faults that release 1.5 mends. The
+ECO scripts and patches run with the Makefile of commit 51c68ca. The
+figures of release 1.4 are in the run 26 record.
 
 Release 1.3 was run 19 (commit a34f7cc), built again from an empty build
 folder by run 23 (commit 6562e27), whose layout, GDS (apart from dates),

@@ -34,6 +34,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 24   gds, sign-off  ca0ee30 [q]  +0.267    0.00      +0.068      0         0    1,008,923
 25   gds, sign-off  7ccf03e [r]  +0.267    0.00      +0.068      0         0    1,008,923
 26   gds, sign-off  0a162b9 [s]  +0.267    0.00      +0.068      0         0    1,008,923
+27   gds, sign-off  45af03a [t]  +0.277    0.00      +0.066      0         0    1,021,594
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -151,3 +152,12 @@ the change's database run 25's, ``SIGNOFF PASS aytos_eco`` (plain and
 ``--release``), ``SIGNOFF OPEN aytos`` on the listed row of release 1.2's
 layout, and the hand-off and every project check passed; make ended with
 status 0. See the run 26 record.
+
+Note t. Release 1.5, the layout of the mended RTL (commit eeccf9f): one
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout at
+45af03a and an empty build folder, synthesis to merged GDS, then a second
+``make signoff`` in the same clone at 900c288 (the layout's tables and
+record committed; no stage built again). ``SIGNOFF PASS aytos`` (30
+passed, plain and ``--release``), hand-off passed, every project check
+passed but utilization (0.5503 against 51 to 55%). WNS is the worst of
+all modes (``mbist``; ``func`` +0.334 ns). See the run 27 record.

@@ -10,7 +10,7 @@ and channel setup load over a register ring. The chip is one flat level,
 `aytos`, in IHP SG13G2 at 117.5 MHz, with about 31,000 cells and eight SRAM
 macros inside a 76-pad ring.
 
-![Merged GDS of run 26, release 1.4](runs/aytos_gds.png)
+![Merged GDS of run 27, release 1.5](runs/aytos_gds.png)
 
 The specification is `doc/plan.rst`, the port and register behaviour
 `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
@@ -22,76 +22,82 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-**Release 1.4 is signed off and declared.** Run 26, one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout at commit 0a162b9
-and an empty build folder, passed from end to end (make status 0): it
-gave `SIGNOFF PASS aytos_eco: 31 passed` and, with `--release`, `SIGNOFF
-PASS aytos_eco: 32 passed`, with nothing pending for `aytos_eco`, built
-the hand-off views from the GDS that sign-off judged, and passed every
-project check with its planted faults caught (run 26 record). Release 1.4 is release
-1.2's layout with one metal-only change, kept in the project's ECO form
-(`eco/`, `signoff/aytos_eco.toml`): the layout revision field of the
-status word reads 1 (as in release 1.3), and each of the 58 signal port
-pins lies on its pad pin's Metal5 rectangle instead of TopMetal2
-(`doc/integration.rst` section 6.1). Every base stage of the run was
-release 1.2's by sha256. The GDS differs from release 1.3's only in the
-ports' own pin shapes and labels, moved unchanged to Metal5, with the
-merged drawing the same (`make eco-gds-compare`), so no mask changes.
-Release 1.2's layout, judged in the same run by `signoff/aytos.toml`, gave
-`SIGNOFF OPEN aytos (not signed off): 29 passed; open: routing`, its one
-listed row (58 port pins on TopMetal2). Run 25, the clean build before it
-at 7ccf03e, gave the same verdicts and figures but missed its hand-off,
-since make built the GDS again after sign-off; commit 4f9601c fixed the
-stage stamps that let it (run 25 record).
+**Release 1.5 is signed off; utilization misses the project's limit.**
+Release 1.5 is a new layout of the RTL of commit eeccf9f, where a rejected
+protect frame that reserved no freshness value shows its received W4 and
+W5 and a port reset leaves memory BIST running (`doc/interface.rst`,
+sections 3.4 and 10.1). Run 27 built it with one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean checkout at commit 45af03a and an
+empty build folder, from synthesis to the merged GDS, and judged it:
+`SIGNOFF PASS aytos: 29 passed`. Its release run failed only on `record`,
+since the committed `runs/signoff.csv` still held release 1.4's figures,
+and its hand-off failed only on the committed spare and scan-chain tables,
+which described release 1.2's placement. Commit 900c288 commits this
+layout's tables and record, and a second `make signoff` in the same clone
+at 900c288, which built no stage again, gave `SIGNOFF PASS aytos: 30
+passed` on the plain and the `--release` run, `HANDOFF PASS` with `TABLES
+PASS`, and passed every project check with its planted faults caught but
+one: `UTILIZATION CHECK FAIL`, 0.5503 against the project's band of 51 to
+55% round the specification's 53% (run 27 record). Make therefore ends
+with status 1. `signoff/pending` has no row. The clone had no locked
+limits beside it, so `lock` was not applicable there; `signoff run
+signoff/aytos.toml --only lock` in the working tree at commit 599234d,
+whose `signoff/` and `tb/` equal 900c288's, passed 3 of 3.
 
-**Release 1.3** (run 19, made again from empty by run 23, commit 6562e27)
-was not signed off: `SIGNOFF OPEN aytos: 30
-passed; open: routing` and, with `--release`, `SIGNOFF FAIL`. It held the
-change in `rtl/` and judged it with release 1.2's configuration; its
-port pins are on TopMetal2. Releases 1.2 (run 17, and run 18 the same build
-from an empty folder), 1.1 (run 16) and 1.0 (run 14) came before it.
+The crossing check now judges the `rx_clk` datapath reset in `mbist`: the
+mode's static entries list only the egress read request and address and
+the port-B read data, `crossings` passed 15 of 15 on run 27, and the same
+configuration finds 8 unlisted crossings from that reset into the frame
+buffer wrappers on a placement of release 1.4's RTL.
 
-**RTL freeze.** The RTL in `rtl/` is release 1.2's, frozen at commit
-db9d58e, which added the root clock gates (run 07) because idle power was
-22.47% of full load against 15%. The layout revision field is a change to
-it in `eco/rtl.patch`. A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit message.
+Run 28, a clean checkout at 900c288, reached the same placement and global
+route as run 27 (the databases differ only in the order of two pin buffers
+in the instance list) and then a different detailed route; its sign-off is
+in the run 28 record.
 
-The table gives each target with its figure for release 1.4 on run 26
-(`signoff/aytos_eco.toml`, commit 0a162b9), unless the row names another
-run. Apart from the rows on routing layers, equivalence and the metal-only
-change, these figures equal release 1.3's (runs 19 and 23) and release
-1.2's (runs 17 and 18, and run 26's release 1.2 run) to the digits given,
-and they equal runs 24 and 25's, the trial of the change on run 23's build
-and the clean build before run 26.
+**Earlier releases.** Release 1.4 (run 26, commit 0a162b9) was release
+1.2's layout with one metal-only change, the layout revision field set to
+1 and the 58 signal port pins moved to Metal5, signed off as
+`signoff/aytos_eco.toml`. Release 1.3 (run 19, commit a34f7cc) was not
+signed off. Releases 1.2 (run 17), 1.1 (run 16) and 1.0 (run 14) came
+before it.
+
+**RTL.** The RTL in `rtl/` is release 1.2's, frozen at commit db9d58e,
+with release 1.4's layout revision field folded in and the two mends of
+commit eeccf9f, each made for an interface rule that a bench check showed
+broken. A later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit message.
+
+The table gives each target with its figure for release 1.5 on run 27
+(commit 45af03a for the layout, 900c288 for the second sign-off, whose
+figures equal the first's), unless the row names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.287 ns (run 06: +0.198 ns) | sign-off `slack` | met |
-| Setup in `shift` and `mbist`, every corner | WNS >= 0 | +0.267 ns worst (`mbist`, slow corner, `u_fbuf1` port B read data); `shift` +3.775 ns; run 14: -0.287 ns in `mbist` | sign-off `slack` | met |
-| Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.068 ns at the fast corner, +0.106 ns typical, +0.166 ns slow; egress outputs +0.137 ns (`tx_data[14]`, fast corner); run 16: egress +0.017 ns; run 15: -0.054 ns | sign-off `slack` | met |
+| Core clock, `func` setup, slow corner | 8.51 ns, WNS >= 0 | +0.334 ns (`u_aes` state register); release 1.4: +0.287 ns | sign-off `slack` | met |
+| Setup in `shift` and `mbist`, every corner | WNS >= 0 | +0.277 ns worst (`mbist`, slow corner, `u_fbuf1` port B read data); `shift` +3.364 ns | sign-off `slack` | met |
+| Hold, every mode and corner | >= 0, 50 ps uncertainty | +0.066 ns at the fast corner, +0.097 ns typical, +0.117 ns slow; egress outputs +0.083 ns (`tx_data[6]`, fast corner) | sign-off `slack` | met |
 | Throughput | one 64-byte frame per 60 core cycles | 55 cycles (`FIGURE frame_cycles 55`) | bench workload run, sign-off `bench` | met |
 | Tag to freshness write | at most 5 cycles | 3 cycles; RTL assertion in every bench run | bench | met |
-| Cells | about 31,000 | 30,974 at the layout's base synthesis (release 1.2's netlist); 30,749 for the change's patched RTL (`resynth`), of which sign-off's `size` check counts 30,688 logic cells | sign-off `size` | met |
-| Utilization | 53% (51 to 55% held by `check-utilization`) | 54.6% (cells 1,008,923 um2 and macros 798,416 um2 over 3,307,633 um2); hold buffers 1.39% of the core (run 16: 55.1%, 1.88%) | `make check-utilization` | met |
+| Cells | about 31,000 | 30,750 in Yosys's statistics; sign-off's `size` check counts 30,724 (`synth_cells`), 30,663 logic cells | sign-off `size` | met |
+| Utilization | 53% (51 to 55% held by `check-utilization`) | 55.0% (0.5503: cells 1,021,594 um2 and macros 798,416 um2 over 3,307,633 um2); clock tree 3.33% and hold buffers 1.64% of the core; release 1.4: 54.6% | `make check-utilization` | **missed** |
 | Die | rectangular, pad ring 24/24/14/14, at most 6,830,000 um2 | 2,580 x 2,606 um (6,723,480 um2), core 1,819.20 x 1,818.18 um | sign-off `placement` and `goals` | met |
-| Flops behind clock gates | 85% or more | 95.7% (7,301 of 7,627) | `make check-final-clock-gating` | met |
-| Memory BIST | passes on the final netlist | passes on all eight SRAMs in four runs on the final netlist (`gatesim` 18 of 18) | sign-off `gatesim` | met |
-| Scan shift | every chain shifts | 4 chains of 3,052, 3,051, 1,198 and 326 flops, 0 errors; the chain-integrity vectors pass | `make check-scan-shift`, `check-scan-vectors` | met |
+| Flops behind clock gates | 85% or more | 95.7% (7,300 of 7,626) | `make check-final-clock-gating` | met |
+| Memory BIST | passes on the final netlist | passes on all eight SRAMs, also through a port reset, in four runs on the final netlist (`gatesim` 18 of 18) | sign-off `gatesim` | met |
+| Scan shift | every chain shifts | 4 chains of 3,051, 3,051, 1,198 and 326 flops, 0 errors; the chain-integrity vectors pass | `make check-scan-shift`, `check-scan-vectors` | met |
 | X after reset | no control output unknown | none, on RTL and the final netlist | `make check-xreset` | met |
-| Static IR drop | 1.6% at the workload's power | 0.250% on VDD (3.00 mV), 0.170% on VSS (2.04 mV), fed at the ten core supply pads | sign-off `ir` | met |
-| Current density | under 70% of the DC limit | 29.7% worst (Metal1, VSS); run 16: 33.8% | `make check-current` | met |
-| Idle power | at most 15% of full load | 8.84% (3.885 of 43.973 mW); run 06: 22.47% | `make check-idle-power` | met |
-| Spare cells | within 200 um | 150.1 um worst, 121 groups | `make check-spares` | met |
+| Static IR drop | 1.6% at the workload's power | 0.200% on VDD (2.40 mV), 0.185% on VSS (2.21 mV), fed at the ten core supply pads | sign-off `ir` | met |
+| Current density | under 70% of the DC limit | 23.5% worst (Metal1, VSS) | `make check-current` | met |
+| Idle power | at most 15% of full load | 8.90% (4.010 of 45.081 mW); run 06: 22.47% | `make check-idle-power` | met |
+| Spare cells | within 200 um | 148.9 um worst, 121 groups | `make check-spares` | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 5.000 um | `make check-tm2` | met |
-| Antennas | no violation | none (sign-off `antenna`); the kit's strict deck finds no marker | sign-off `antenna`, `make check-antenna-strict` | met |
-| Signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or port pin above Metal5 in the change (`routing` 6 of 6); release 1.2's layout has its 58 port pins on TopMetal2 (its listed row) | sign-off `routing` | met by the change |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over in any mode or corner; run 16: one pin (`u_fresh` BIST address bit 0, 0.623 ns against 0.5952 ns); run 06: up to 1,382 slew pins | sign-off `electrical` | met |
-| Clock slew | 150 ps at the typical corner | 111.9 ps worst of 7,627 clock pins (run 16: 113.1 ps; run 06: 157.6 ps) | sign-off `clocks` | met |
-| DRC and LVS | clean on the merged GDS | no DRC marker (run 14: 180 where VSS pad straps met the core rings); LVS 25 of 25, 190,772 instances | sign-off `drc`, `lvs` | met |
-| Equivalence and RTL match | proved | `equiv` 6 of 6, `rtl` 6 of 6, the change against its patched RTL; release 1.2's layout against `rtl/` the same | sign-off | met |
-| Metal-only change | base layers, placement, ports, pin order, outline and clock tree of release 1.2 kept; no cell added, removed, resized or moved; 8 nets routed again | `frozen` 12 of 12 against release 1.2's `eco_fix` database (58 port pins excepted, moved from TopMetal2 to Metal5 at the same place); goals: 0 cells added, removed, resized or moved, `nets_rerouted` 8 | sign-off `frozen`, `goals` | met |
-| Coverage | 90% of lines and branches | 99.895% of lines, 99.642% of branches | sign-off `coverage` | met |
+| Antennas | no violation | none (sign-off `antenna`); the kit's strict deck gives 22 markers, none over the ratio of 220 that the check allows | sign-off `antenna`, `make check-antenna-strict` | met |
+| Signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or port pin above Metal5 (`routing` 6 of 6) | sign-off `routing` | met |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over in any mode or corner | sign-off `electrical` | met |
+| Clock slew | 150 ps at the typical corner | 91.3 ps worst of 7,626 register clock pins; release 1.4: 111.9 ps | sign-off `clocks` | met |
+| DRC and LVS | clean on the merged GDS | no DRC marker; LVS 25 of 25, 190,770 instances | sign-off `drc`, `lvs` | met |
+| Equivalence and RTL match | proved | `equiv` 6 of 6 against the synthesised netlist, `rtl` 6 of 6 against `rtl/` | sign-off | met |
+| Coverage | 90% of lines and branches | 99.895% of lines, 99.644% of branches | sign-off `coverage` | met |
 | Mutants | 85% of 30 and 70% of 20 | 86.7% (26 of 30) and 80% (16 of 20); the eight survivors are listed below | sign-off `mutants` | met |
 
 Building and testing
@@ -183,22 +189,39 @@ Open items
 
 `signoff/pending` has no row, so nothing is open in sign-off.
 
-- **Placement is not repeatable.** At eight threads the placement stage's
-  database changed from run to run in the repeats of the runs 20 to 22
-  record (four buffers and their nets with other object ids, and a
-  different detailed route after them); in one thread it followed the
-  process's environment. Make runs the stage once, so a rebuild from the
-  same commit can give another placement and so another layout than the
-  recorded one, which sign-off then judges afresh. The run record keeps
-  every stage database of the signed-off build by sha256 in its manifest.
-  The cause inside the tool was not found.
-- **Key SRAM pin buffers are not held.** The placement stage means to keep
-  the 860 buffers that it puts at key SRAM pins from later repair
+- **Utilization is over the project's band.** Run 27's layout is at
+  0.5503 against 51 to 55% round the specification's 53%
+  (`make check-utilization`, the one failing step of `make signoff`). The
+  floorplan sizes a square core from the synthesised cell area with a
+  growth of 1.55 (`CELL_AREA_GROWTH`); this layout grew 1.657 times, with
+  493 more clock-tree cells and 494 more hold delay cells than release
+  1.4's layout on the same core. Down-sizing is not the remedy:
+  `repair_timing -recover_power 100` on run 27's `eco_hold` database took
+  5,688 um2 (0.17 points) off. A core of about 1,845 um square keeps the
+  die at 2,605 x 2,606 um, inside the 6.83 mm2 goal, and would give about
+  53.5%; a floorplan trial of it (growth 1.63) stopped in the power grid
+  with `PAD STRAPS FAIL: 2 straps not made` (two VSS straps at the south
+  corners with no rail pin to join), so `flow/pad_straps.py` has to handle
+  that ring before the next layout. Neither change is in this release.
+- **Detailed routing is not repeatable from a clean checkout.** Runs 27
+  and 28, each from a clean checkout at eight threads, gave placement and
+  global-route databases with the same places, orientations, connections
+  and wire length; only the order of two key SRAM pin buffers in the
+  instance list differs. The detailed router follows that order, so the
+  routed layouts differ (26,028 and 26,032 violations in its first pass),
+  and a rebuild from the same commit gives another layout than the
+  recorded one, which sign-off then judges afresh. The run 27 manifest
+  keeps every stage database of release 1.5 by sha256. Where the order
+  comes from inside the placement stage was not found.
+- **Key SRAM pin buffers are not held by name.** The placement stage means
+  to keep the 860 buffers that it puts at key SRAM pins from later repair
   (`set_dont_touch` in `flow/place.tcl`), but `insert_buffer` appends a
   number to each name, so the command finds no cell (860 `STA-0349`
-  warnings in the stage log of run 27). Whether a later repair took one
-  out is not checked on run 27's layout.
-
+  warnings in the stage log of run 27). On run 27's final layout all 860
+  are still there as `sg13g2_buf_4`; nothing in the flow guarantees it.
+- **Layout revision.** The layout revision field of the status word reads
+  1 on release 1.5, as on releases 1.3 and 1.4, since the locked bench
+  expects 1; software cannot tell a release 1.5 part from those by it.
 - **Antennas on the output pads' inputs.** Sign-off's `antenna` check
   notes that it did not check the inputs (`c2p`) of the 25
   `sg13g2_IOPadOut30mA` pads, whose LEF gives no `ANTENNAGATEAREA`.
@@ -214,18 +237,15 @@ Open items
   electrical misses of the routed stage (nets that detour round the west
   macro column, which the placement and clock-tree estimates cross in a
   straight line) are repaired by the `clock` and `electrical` steps of
-  `flow/eco_hold.tcl` (run 17: 20 clock buffers, 1 buffer and 10 drivers
-  sized in `eco_hold`, 1 buffer and 2 drivers sized in `eco_fix`), not yet
-  in the stages that make them. The clock
-  trees also left clock-gate inputs at up to 383 ps at the typical corner
-  (run 14; sign-off judges register and SRAM clock pins only), where a root
-  gate's input net reaches gates across the die. The tree stage's slew pass
-  now judges gate inputs too (commit b8ae0c0; on the same placement 657 to
-  132 ps at the slow corner), and runs 16 and 17 built it in (290 slew buffers
-  in the tree stage, clock-pin slew 111.9 ps on run 17's final layout).
+  `flow/eco_hold.tcl` (run 27: 7 clock buffers on 4 nets and 21 drivers
+  sized in `eco_hold`, one driver sized in `eco_fix`), not yet in the
+  stages that make them. Sign-off judges register and SRAM clock pins
+  only; the tree stage's slew pass also judges clock-gate inputs (commit
+  b8ae0c0), which the clock trees had left at up to 383 ps at the typical
+  corner in run 14.
 - **Supply current per pad.** `make pad-current` solves the VDD and VSS
   grids as circuit decks with a source at each pad's feed point, and every
-  pad's current is its own (run 17: 5.74 to 9.74 mA a pad, sources equal to
+  pad's current is its own (run 27: 5.90 to 9.84 mA a pad, sources equal to
   sinks within 0.001%). The split depends on where a pad's source sits,
   since the core rings meet the pad ring's rails every 82 um: sources at
   the bond pads' outer edges move single VSS pads by up to 0.6 mA. The pad
@@ -244,16 +264,18 @@ Open items
   the hand-off views, written from the kit's Liberty, read `func` setup
   +0.112 ns at the slow corner where sign-off read +0.355 ns on the same
   database (run 15). For hold the kit's copy reads worse as well: the
-  read-back of run 17's fast views gives +0.050 ns where sign-off reads
-  +0.068 ns, and the slow views `func` setup +0.067 ns where sign-off reads
-  +0.287 ns. The kit's views are kept, since the flow uses only the kit.
+  read-back of run 27's fast views gives +0.050 ns where sign-off reads
+  +0.066 ns, and the slow views `func` setup +0.114 ns where sign-off reads
+  +0.334 ns. The kit's views are kept, since the flow uses only the kit.
 - **Surviving mutants.** Eight drawn mutants survive sign-off's `mutants`
   check (runs 17 and 18, `--only design,bench,coverage,mutants` at commit
-  e490b67, and `signoff/aytos_eco.toml --only coverage,mutants` on the
-  change's patched copy at ca0ee30, the same eight at the same lines), four of the 30 drawn over all modules and four of the 20
+  e490b67, release 1.4's patched copy at ca0ee30, and run 27 on the
+  mended RTL, the same eight at the same lines), four of the 30 drawn over
+  all modules and four of the 20
   in control logic, because no use of the ports that the interface
-  specification allows tells them from the design. Each was also applied by
-  hand to a scratch copy of the RTL, and the nine bench runs with seeds 1 to
+  specification allows tells them from the design. Each was also applied to
+  a scratch copy of release 1.2's RTL, before the mends of commit eeccf9f
+  (not repeated on the mended RTL), and the nine bench runs with seeds 1 to
   3 gave the same cycle-by-cycle traces of `rx_ready`, `tx_data`,
   `tx_valid`, `tx_last` and `ring_sdo` as the design. That probe is not
   kept in the repository. No bench check was added for them.
