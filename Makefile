@@ -14,7 +14,9 @@ BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('
 export BUILD_DIR        = $(BUILD)
 export THREADS
 # Standard-cell area grew 1.50 times from synthesis to the clock tree in
-# run 03 (scan flops, trees, hold buffers); routing adds a little more.
+# run 03 (scan flops, trees, hold buffers); routing adds a little more. Run
+# 27's final layout grew 1.657 times, which put it at 55.0% (README, open
+# items). The floorplan and placement stamps hold both settings.
 export CELL_AREA_GROWTH = 1.55
 export PLACE_DENSITY    = 0.62
 
@@ -44,7 +46,7 @@ synth: $(BUILD)/synth/aytos.v
 # The netlist is judged by its content alone: a synthesis run again that
 # gives the same netlist leaves the layout stages as they are.
 $(BUILD)/stamps/floorplan: FORCE | $(BUILD)/synth/aytos.v
-	@$(STAMP) $@ $(BUILD)/synth/aytos.v flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/port_terminals.tcl flow/macros.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/synth/aytos.v flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/port_terminals.tcl flow/macros.tcl constraints/*.sdc <(echo $(CELL_AREA_GROWTH))
 
 $(BUILD)/floorplan/aytos.odb: $(BUILD)/stamps/floorplan
 	openroad -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
@@ -62,7 +64,7 @@ $(BUILD)/pdn/aytos.odb: $(BUILD)/scan/aytos.odb $(BUILD)/stamps/pdn
 	openroad -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
 
 $(BUILD)/stamps/place: FORCE | $(BUILD)/pdn/aytos.odb
-	@$(STAMP) $@ $(BUILD)/pdn/aytos.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/*.sdc
+	@$(STAMP) $@ $(BUILD)/pdn/aytos.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/*.sdc <(echo $(PLACE_DENSITY))
 
 $(BUILD)/place/aytos.odb: $(BUILD)/pdn/aytos.odb $(BUILD)/stamps/place
 	openroad -exit flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)

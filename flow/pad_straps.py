@@ -310,6 +310,34 @@ def strap(swire, name, pin_layer, pin, side, ring, blockers, own, vias, join=Non
     return None
 
 
+# A loose strap from a pad whose supply pin is on the ring's layer alone
+# (an IOVDD pad's VSS rail on TopMetal1 beside a TopMetal1 ring) has no rail
+# pin on the other layer to join. At a corner the strap points along the
+# adjacent side's ring segment, which is on the strap's own layer: it is
+# carried over to that segment, overlapping it by the strap's own width,
+# where no other net's metal on the layer comes within the clearance.
+def in_line(box, layer, side, shapes, blockers):
+    low, high = across(box, side)
+    end = depth(box, side)[0]
+    targets = [other for other_layer, other, _, joint in shapes
+               if other_layer == layer and joint is None and depth(other, side)[1] <= end
+               and across(other, side)[0] <= low and high <= across(other, side)[1] + dbu_of(NOTCH_UM)]
+    if not targets:
+        return None
+    target = max(targets, key=lambda other: depth(other, side)[1])
+    target_depth = depth(target, side)
+    reach = (max(target_depth[0], target_depth[1] - (high - low)), end)
+    for other_layer, other in blockers:
+        if other_layer != layer:
+            continue
+        other_depth, other_across = depth(other, side), across(other, side)
+        if other_depth[1] < reach[0] or other_depth[0] > reach[1]:
+            continue
+        if other_across[1] + dbu_of(CLEARANCE_UM) > low and other_across[0] - dbu_of(CLEARANCE_UM) < high:
+            return None
+    return make_box((low, high), reach, side)
+
+
 # -----------------------------------------------------------------------------
 # Core supply pads and loose pad straps
 # -----------------------------------------------------------------------------
@@ -382,7 +410,12 @@ for name, net in found.items():
         rails = [(inst, pin) for inst in hosts for pin in core_side_pins(inst, net, rail_layer)
                  if any(touches(pin, member[1]) for member in members if member[0] == rail_layer)]
         if not rails:
-            problems.append(f"{name} strap at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f}) has no rail pin to join")
+            bridge = in_line(box, layer, side, shapes, blockers)
+            if bridge is None:
+                problems.append(f"{name} strap at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f}) has no rail pin to join")
+                continue
+            odb.dbSBox_create(swire, tech.findLayer(layer), *bridge, "STRIPE")
+            added[name, "bridged in line"] += 1
             continue
         inst, pin = rails[0]
         own = [(layer, box) for layer, box, _, _ in shapes]
