@@ -35,6 +35,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 25   gds, sign-off  7ccf03e [r]  +0.267    0.00      +0.068      0         0    1,008,923
 26   gds, sign-off  0a162b9 [s]  +0.267    0.00      +0.068      0         0    1,008,923
 27   gds, sign-off  45af03a [t]  +0.277    0.00      +0.066      0         0    1,021,594
+28   gds, sign-off  900c288 [u]  +0.277    0.00      +0.064      0         0    1,021,611
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -161,3 +162,11 @@ record committed; no stage built again). ``SIGNOFF PASS aytos`` (30
 passed, plain and ``--release``), hand-off passed, every project check
 passed but utilization (0.5503 against 51 to 55%). WNS is the worst of
 all modes (``mbist``; ``func`` +0.334 ns). See the run 27 record.
+
+Note u. A second clean build of release 1.5's commit (900c288, ``make
+signoff THREADS=8``), beside run 27's second invocation. Placement and
+global route equal run 27's apart from the order of two pin buffers in
+the database; the detailed route and everything after it differ.
+``SIGNOFF PASS aytos`` (30 passed, plain and ``--release``), hand-off
+passed; the record check failed on another layout than the recorded one,
+and utilization read 0.550 as in run 27. See the run 28 record.

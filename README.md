@@ -52,8 +52,10 @@ buffer wrappers on a placement of release 1.4's RTL.
 
 Run 28, a clean checkout at 900c288, reached the same placement and global
 route as run 27 (the databases differ only in the order of two pin buffers
-in the instance list) and then a different detailed route; its sign-off is
-in the run 28 record.
+in the instance list) and then a different detailed route, which also
+gave `SIGNOFF PASS aytos: 30 passed` on both runs, with utilization 0.550
+and the record check failing on figures that differ from run 27's in the
+last digits (run 28 record).
 
 **Earlier releases.** Release 1.4 (run 26, commit 0a162b9) was release
 1.2's layout with one metal-only change, the layout revision field set to
