@@ -131,10 +131,10 @@ LVS                                     25 of 25 items
   square core from the synthesised cell area with a growth of 1.55; this
   layout grew 1.657 times (1,021,594 um\ :sup:`2` of standard cells), with
   more clock-tree and hold cells than release 1.4's layout on the same
-  core. A core of about 1,845 um square would give about 53.5% within the
-  die goal; a floorplan trial of it stopped in the pad straps of the power
-  grid (run 27 record, section 4). The layout is not padded or cut to meet
-  the figure.
+  core. A core of 1,844.64 um square, within the die goal, gave 53.0% in
+  a trial layout (run 29) once the pad straps were mended for its ring
+  corner (commit 61b84d3); it is not in this release. The layout is not
+  padded or cut to meet the figure.
 * The layout revision field of the status word reads 1, as on releases
   1.3 and 1.4, so software cannot tell a release 1.5 part from those by it.
 * A rebuild from the same commit gives the same placement and global route

@@ -194,8 +194,9 @@ Two measurements on this run's databases, made after it:
   and would give about 53.5%. A floorplan trial with
   ``CELL_AREA_GROWTH`` at 1.63 (core 1,844.64 um square) stopped in the
   power grid: ``PAD STRAPS FAIL: 2 straps not made``, two VSS straps at
-  the south corners (y 360.99 um) with no rail pin to join. The pad strap
-  script has to learn that case before the next layout.
+  the south corners (y 360.99 um) with no rail pin to join. Commit
+  61b84d3 mends the pad strap script, and run 29 laid that core out to
+  0.530 (run 29 record).
 
 Run 28, a clean checkout at 900c288, reached the same placement: its
 place, cts and grt databases differ from run 27's only in the order of

@@ -36,6 +36,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 26   gds, sign-off  0a162b9 [s]  +0.267    0.00      +0.068      0         0    1,008,923
 27   gds, sign-off  45af03a [t]  +0.277    0.00      +0.066      0         0    1,021,594
 28   gds, sign-off  900c288 [u]  +0.277    0.00      +0.064      0         0    1,021,611
+29   gds, sign-off  599234d [v]  +0.264    0.00      +0.064      0         0    1,005,319
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -170,3 +171,9 @@ the database; the detailed route and everything after it differ.
 ``SIGNOFF PASS aytos`` (30 passed, plain and ``--release``), hand-off
 passed; the record check failed on another layout than the recorded one,
 and utilization read 0.550 as in run 27. See the run 28 record.
+
+Note v. Trial, not a release: a clone at 599234d with uncommitted changes
+(``CELL_AREA_GROWTH`` 1.63, a core of 1,844.64 um square; the pad strap
+script of 61b84d3; the supply feed points written again). Utilization
+0.530 on the final layout; every sign-off check but ``record`` passed (the
+record is run 27's). See the run 29 record.

@@ -199,12 +199,14 @@ Open items
   493 more clock-tree cells and 494 more hold delay cells than release
   1.4's layout on the same core. Down-sizing is not the remedy:
   `repair_timing -recover_power 100` on run 27's `eco_hold` database took
-  5,688 um2 (0.17 points) off. A core of about 1,845 um square keeps the
-  die at 2,605 x 2,606 um, inside the 6.83 mm2 goal, and would give about
-  53.5%; a floorplan trial of it (growth 1.63) stopped in the power grid
-  with `PAD STRAPS FAIL: 2 straps not made` (two VSS straps at the south
-  corners with no rail pin to join), so `flow/pad_straps.py` has to handle
-  that ring before the next layout. Neither change is in this release.
+  5,688 um2 (0.17 points) off. A core of 1,844.64 um square (growth 1.63)
+  keeps the die at 2,605 x 2,606 um, inside the 6.83 mm2 goal. Its first
+  floorplan stopped the grid with `PAD STRAPS FAIL: 2 straps not made`,
+  which commit 61b84d3 mends (run 27's grid database is unchanged by it).
+  Run 29, a trial layout of that core from an uncommitted Makefile setting
+  and feed points, ended at 0.530 with 748 fewer hold cells and 350 fewer
+  clock-tree cells than run 27 (run 29 record). The setting is not in
+  this release; the next layout takes it with a clean `make signoff`.
 - **Detailed routing is not repeatable from a clean checkout.** Runs 27
   and 28, each from a clean checkout at eight threads, gave placement and
   global-route databases with the same places, orientations, connections
