@@ -13,11 +13,11 @@ BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('
 
 export BUILD_DIR        = $(BUILD)
 export THREADS
-# Standard-cell area grew 1.50 times from synthesis to the clock tree in
-# run 03 (scan flops, trees, hold buffers); routing adds a little more. Run
-# 27's final layout grew 1.657 times, which put it at 55.0% (README, open
-# items). The floorplan and placement stamps hold both settings.
-export CELL_AREA_GROWTH = 1.55
+# The square core holds the synthesized cell area times CELL_AREA_GROWTH at
+# 53% with the macros: scan flops, clock trees, hold buffers and routing
+# repairs grow the standard-cell area about 1.63 to 1.66 times from
+# synthesis. The floorplan and placement stamps hold both settings.
+export CELL_AREA_GROWTH = 1.63
 export PLACE_DENSITY    = 0.62
 
 # A stage reruns when the content of its inputs changes, not their dates
