@@ -5,13 +5,13 @@ Aytos-CSE release notes
 1 Release 1.5
 =============
 
-Release 1.5 of Aytos-CSE is a new layout of the mended RTL. It is
-**signed off**, with one project target missed: one ``make signoff``
-from a clean checkout at commit 45af03a and an empty build folder (run 27)
-built the layout from synthesis to the merged GDS and judged it, and a
-second ``make signoff`` in the same clone at commit 900c288, which commits
-the layout's generated tables and recorded figures and built no stage
-again, judged it once more and made its hand-off package::
+Release 1.5 of Aytos-CSE is a new layout of the mended RTL. It is **not
+signed off**: one ``make signoff`` from a clean checkout at commit 45af03a
+and an empty build folder (run 27) built the layout from synthesis to the
+merged GDS and judged it, and a second ``make signoff`` in the same clone
+at commit 900c288, which commits the layout's generated tables and
+recorded figures and built no stage again, judged it once more and made
+its hand-off package::
 
     SIGNOFF PASS aytos: 30 passed
     SIGNOFF PASS aytos: 30 passed   (--release)
@@ -19,8 +19,9 @@ again, judged it once more and made its hand-off package::
 The hand-off read back (``HANDOFF PASS``, ``TABLES PASS``) and every
 project check passed and caught its planted faults except
 ``check-utilization``: the layout is at 55.03% against the project's band
-of 51 to 55% round the specification's 53% (section 4), and ``make
-signoff`` ends with status 1 on that check alone.
+of 51 to 55% round the specification's 53% (section 4), so ``make
+signoff`` ends with status 1, and ``signoff/pending`` lists the miss under
+``check-utilization``.
 
 What is new against release 1.4:
 
@@ -124,16 +125,17 @@ LVS                                     25 of 25 items
 4 Open items and known limitations
 ==================================
 
-``signoff/pending`` has no row, and sign-off has no open item.
+``signoff/pending`` has one row, ``check-utilization``, for the first item
+below; sign-off itself has no open item.
 
 * **Utilization is 55.03%**, 0.03 points over the project's upper limit
-  and 2.0 points over the specification's 53%. The floorplan sizes a
+  and 2.0 points over the specification's 53%. The floorplan sized a
   square core from the synthesised cell area with a growth of 1.55; this
   layout grew 1.657 times (1,021,594 um\ :sup:`2` of standard cells), with
   more clock-tree and hold cells than release 1.4's layout on the same
-  core. A core of 1,844.64 um square, within the die goal, gave 53.0% in
-  a trial layout (run 29) once the pad straps were mended for its ring
-  corner (commit 61b84d3); it is not in this release. The layout is not
+  core. The floorplan of a later commit (cdc269a) takes a growth of 1.63,
+  a core of 1,844.64 um square within the die goal; a layout of it (run
+  30) reads 53.0% and is not yet judged by sign-off. The layout is not
   padded or cut to meet the figure.
 * The layout revision field of the status word reads 1, as on releases
   1.3 and 1.4, so software cannot tell a release 1.5 part from those by it.

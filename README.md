@@ -22,7 +22,13 @@ the test team are in `doc/test.rst`. The releases are described in
 Status
 ------
 
-**Release 1.5 is signed off; utilization misses the project's limit.**
+**Not signed off.** Release 1.5 is the last finished layout, and it is
+not signed off: `make signoff` on it ends with status 1, since the
+project's `check-utilization` fails (0.5503 against 51 to 55% round the
+specification's 53%). `signoff/pending` lists that miss under
+`check-utilization` with its figure and cause. A new layout of the same
+RTL on a larger core (run 30, below) has been built and is not yet judged.
+
 Release 1.5 is a new layout of the RTL of commit eeccf9f, where a rejected
 protect frame that reserved no freshness value shows its received W4 and
 W5 and a port reset leaves memory BIST running (`doc/interface.rst`,
@@ -37,12 +43,28 @@ layout's tables and record, and a second `make signoff` in the same clone
 at 900c288, which built no stage again, gave `SIGNOFF PASS aytos: 30
 passed` on the plain and the `--release` run, `HANDOFF PASS` with `TABLES
 PASS`, and passed every project check with its planted faults caught but
-one: `UTILIZATION CHECK FAIL`, 0.5503 against the project's band of 51 to
-55% round the specification's 53% (run 27 record). Make therefore ends
-with status 1. `signoff/pending` has no row. The clone had no locked
-limits beside it, so `lock` was not applicable there; `signoff run
-signoff/aytos.toml --only lock` in the working tree at commit 599234d,
-whose `signoff/` and `tb/` equal 900c288's, passed 3 of 3.
+one: `UTILIZATION CHECK FAIL`, 0.5503 (run 27 record). Make therefore
+ended with status 1. The clone had no locked limits beside it, so `lock`
+was not applicable there; `signoff run signoff/aytos.toml --only lock` in
+the working tree at commit 599234d, whose `signoff/` and `tb/` equal
+900c288's, passed 3 of 3.
+
+**The next layout.** Commit cdc269a sizes the core with a cell-area growth
+of 1.63 (`CELL_AREA_GROWTH` in the Makefile) in place of 1.55: a square
+core of 1,844.64 um in a die of 2,605 x 2,606 um (6,788,630 um2, inside
+the 6,830,000 um2 goal). Commit 29d33d0 holds the supply pads' feed points
+for that die (`signoff/aytos.sources.toml`, written by
+`scripts/pad_supplies.py` from its placement). Run 30 built a layout of
+that core from a clean checkout at cdc269a with `make views THREADS=14`,
+the first step of `make signoff` (synthesis to `eco_fix` and the merged
+GDS), and took 29d33d0 before any step that reads the feed points. The
+utilization check's script on its final database reads 0.530
+(`UTILIZATION CHECK PASS`: 1,004,541 um2 of standard cells and 798,416
+um2 of macros over 3,402,697 um2). Nothing of sign-off has run on it yet:
+the rest of `make signoff SIGNOFF_FLAGS=--record`, the commit of its
+generated tables, pad-current table and record, and a second `make
+signoff` on that commit, which must end with status 0, are open (run 30
+record).
 
 The crossing check now judges the `rx_clk` datapath reset in `mbist`: the
 mode's static entries list only the egress read request and address and
@@ -189,24 +211,20 @@ release 1.4.
 Open items
 ----------
 
-`signoff/pending` has no row, so nothing is open in sign-off.
+`signoff/pending` has one row, `check-utilization`, for the miss below.
 
-- **Utilization is over the project's band.** Run 27's layout is at
-  0.5503 against 51 to 55% round the specification's 53%
-  (`make check-utilization`, the one failing step of `make signoff`). The
-  floorplan sizes a square core from the synthesised cell area with a
-  growth of 1.55 (`CELL_AREA_GROWTH`); this layout grew 1.657 times, with
-  493 more clock-tree cells and 494 more hold delay cells than release
-  1.4's layout on the same core. Down-sizing is not the remedy:
-  `repair_timing -recover_power 100` on run 27's `eco_hold` database took
-  5,688 um2 (0.17 points) off. A core of 1,844.64 um square (growth 1.63)
-  keeps the die at 2,605 x 2,606 um, inside the 6.83 mm2 goal. Its first
-  floorplan stopped the grid with `PAD STRAPS FAIL: 2 straps not made`,
-  which commit 61b84d3 mends (run 27's grid database is unchanged by it).
-  Run 29, a trial layout of that core from an uncommitted Makefile setting
-  and feed points, ended at 0.530 with 748 fewer hold cells and 350 fewer
-  clock-tree cells than run 27 (run 29 record). The setting is not in
-  this release; the next layout takes it with a clean `make signoff`.
+- **Utilization is over the project's band on release 1.5.** Run 27's
+  layout is at 0.5503 against 51 to 55% round the specification's 53%
+  (`make check-utilization`, the one failing step of `make signoff`). That
+  floorplan sized the square core from the synthesised cell area with a
+  growth of 1.55, and the layout grew 1.657 times. Down-sizing is not the
+  remedy: `repair_timing -recover_power 100` on run 27's `eco_hold`
+  database took 5,688 um2 (0.17 points) off. The floorplan now takes a
+  growth of 1.63 (commit cdc269a): a core of 1,844.64 um square, die
+  2,605 x 2,606 um inside the 6.83 mm2 goal, whose pad straps commit
+  61b84d3 makes. Run 30's layout of it reads 0.530 and has not been
+  judged by sign-off; the row in `signoff/pending` stands until a `make
+  signoff` on a layout ends with status 0.
 - **Detailed routing is not repeatable from a clean checkout.** Runs 27
   and 28, each from a clean checkout at eight threads, gave placement and
   global-route databases with the same places, orientations, connections
