@@ -37,6 +37,7 @@ Run  Stage reached  Commit       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC  
 27   gds, sign-off  45af03a [t]  +0.277    0.00      +0.066      0         0    1,021,594
 28   gds, sign-off  900c288 [u]  +0.277    0.00      +0.064      0         0    1,021,611
 29   gds, sign-off  599234d [v]  +0.264    0.00      +0.064      0         0    1,005,319
+30   gds            cdc269a [w]  not run   not run   not judged  0         [w]  1,004,541
 ===  =============  ===========  ========  ========  ==========  ========  ===  =============
 
 Note a. Egress outputs against the forwarded clock with both corners in one
@@ -177,3 +178,10 @@ Note v. Trial, not a release: a clone at 599234d with uncommitted changes
 script of 61b84d3; the supply feed points written again). Utilization
 0.530 on the final layout; every sign-off check but ``record`` passed (the
 record is run 27's). See the run 29 record.
+
+Note w. The layout on the 1,844.64 um core of commit cdc269a (growth 1.63),
+with the feed points of 29d33d0: ``make views THREADS=14`` from a clean
+checkout and an empty build folder, synthesis to merged GDS. Utilization
+0.530 by the check's script on the final database; the detailed router
+and the ECO routes ended with 0 violations, and sign-off (DRC, LVS,
+timing) has not run on it. See the run 30 record.
